@@ -1,0 +1,309 @@
+ZEBU-DDC specification
+======================
+
+ZEBU-DDC decompresses the depth planes of one depth backend of a desktop GPU.
+The GPU has eight depth backends and one block for each. A pass walks the
+metadata of a depth surface in Morton order, one 32-bit entry for each depth
+tile of 8x8 pixels and four samples a pixel. Raw tiles are skipped. A cleared
+tile becomes one flat plane, and a compressed tile holds up to four planes with
+a 2-bit plane select for each sample. Sixteen evaluation tiles compute the
+depth of 64 samples a cycle, round it to FP32 and send depth and stencil to two
+raw-write ports. A reduction unit then writes each tile's new depth range and
+the range of its 2x2 group, and marks the tile raw. A 1,200-bit bus of the color
+backend passes through the block with two register stages.
+
+The block is built on ASAP7 at 1.125 GHz in two levels: the top ``zebu_ddc``
+and 16 copies of the hardened evaluation tile ``ddc_tile``. Ports, registers
+and ordering rules are in the interface document (Interface of ZEBU-DDC).
+
+Arithmetic
+----------
+
+A plane has an unsigned depth ``z0`` in 0.36 fixed point, signed 36-bit
+gradients ``dzdx`` and ``dzdy`` with 36 fraction bits per pixel, and an 8-bit
+stencil. A sample at pixel (x, y), 0 <= x, y <= 7, with sample offset (ox, oy)
+lies at sx = 16x + ox, sy = 16y + oy in sixteenths of a pixel (7 bits each).
+The four sample offsets of the 4x pattern are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sample s
+     - 0
+     - 1
+     - 2
+     - 3
+   * - (ox, oy)
+     - (6, 2)
+     - (14, 6)
+     - (2, 10)
+     - (10, 14)
+
+The exact depth in units of 2^-40 is
+
+    v = 16 z0 + dzdx sx + dzdy sy,
+
+a signed number of 46 bits. It is clamped to [0, 2^40] and converted to FP32
+with round to nearest, ties to even:
+
+- v <= 0 gives +0.0 (0x00000000);
+- v >= 2^40 gives 1.0 (0x3F800000);
+- otherwise, with p the position of the leading one of v (0 <= p <= 39), the
+  exponent field is p + 87 and the fraction is the 23 bits below the leading
+  one, rounded on the bits below them. A carry out of the fraction raises
+  the exponent. Every such value is a normal number and at most 1.0.
+
+A sample's 40-bit raw value is {stencil, FP32}.
+
+Depth range
+-----------
+
+A tile's range record is {max16, min16}, 32 bits: min16 is the upper 16 bits
+of the smallest FP32 depth of the tile's 256 samples (truncated), and max16
+the upper 16 bits of the largest, plus 1 when its lower 16 bits are not zero
+(rounded up). Depths are not negative, so their FP32 codes order as integers.
+A 2x2 record has the same form, with min16 the smallest and max16 the largest
+of the four level-0 records of tiles 4g to 4g+3 (group g).
+
+Memory formats
+--------------
+
+Tile i is the i-th entry of the metadata, in Morton order. Line L holds tiles
+16L to 16L+15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - surface
+     - address of tile i
+     - content
+   * - metadata
+     - META_BASE + 4i
+     - entry: bits 1:0 kind (0 raw, 1 cleared, 2 compressed, 3 reserved); bits
+       31:2 are kept as they are
+   * - level-0 ranges
+     - RANGE_BASE + 4i
+     - range record of tile i
+   * - 2x2 ranges
+     - GROUP_BASE + 4(i / 4)
+     - range record of group i / 4
+   * - compressed data
+     - COMP_BASE + 128i
+     - coefficient line at +0, select line at +64
+   * - raw data
+     - RAW_BASE + 1280i
+     - sample n at bits 40n+39:40n
+
+Samples are numbered in raster order: pixel (x, y), sample s is n = 4(8y + x) + s.
+
+In the coefficient line, plane k (0 to 3) fills bits 128k+127:128k:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of the plane
+     - field
+   * - 35:0
+     - z0
+   * - 71:36
+     - dzdx (two's complement)
+   * - 107:72
+     - dzdy (two's complement)
+   * - 115:108
+     - stencil
+   * - 127:116
+     - ignored
+
+In the select line, sample n's plane select is bits 2n+1:2n. A cleared tile is
+plane 0 with z0 and stencil from ``CLEAR_Z0``, ``CLEAR_HI``, zero gradients
+and every select 0. A reserved entry is skipped like a raw one and counted as
+an error. When a pass rewrites a tile, its entry becomes {bits 31:2, 2'b00}.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - unit
+     - level
+     - job
+   * - ``apb_regs``
+     - top
+     - APB register file, start, status and counter snapshots (APB domain)
+   * - ``meta_walker``
+     - top
+     - reads metadata lines, classifies entries, reserves queue slots, issues
+       plane reads and flat fills in tile order
+   * - ``mem_read_if``
+     - top
+     - request arbiter, 32-entry in-order tag queue, return router
+   * - ``tile_queue``
+     - top
+     - 256-slot ring over eight SRAMs, two-entry fill buffer, evaluation read
+   * - ``bcast``
+     - top
+     - capture registers at the SRAMs, broadcast registers to the tiles
+   * - ``lane``
+     - tile
+     - one sample a cycle: plane select, products, sum, clamp, normalize,
+       round
+   * - ``tile_out``
+     - tile
+     - output stage of the 160-bit slice, and the tile's partial range
+   * - ``reduce``
+     - top
+     - registered chain over the 16 partial ranges, line buffers, commits
+   * - ``row_ctrl``
+     - top
+     - ``raw_*_valid`` and ``raw_*_addr`` from a shadow of its row's output
+       stages
+   * - ``pass_stage``
+     - top
+     - two 1,200-bit register stages
+
+The walker reads metadata line L, then classifies its 16 entries in order. A
+compressed tile reserves a queue slot and requests its coefficient and select
+lines. A cleared tile reserves a slot and places a flat fill in the tag queue,
+which fills the slot when it reaches the head of the queue without a memory
+transfer. Fills therefore complete in tile order. The tile index travels with
+the slot in the unused coefficient bits (bits 127:116 of the planes).
+
+All eight SRAMs are read together, once for each depth tile, so three cycles
+in four are free for fills. A fill writes a coefficient line to the four
+coefficient SRAMs, a select line to the four select SRAMs, or a flat plane to
+all eight. Select SRAM k holds the 64 samples of beat k (pixel rows 2k and
+2k+1).
+
+Evaluation tile t of the north row computes pixel (t, 2k) in beat k and tile t
+of the south row pixel (t, 2k+1), one sample per lane. Each tile holds its 32
+select bits and the four planes for the depth tile.
+
+The reduction unit combines the 16 partial ranges of a depth tile in a
+registered chain. For each line with work it reads the metadata line and the
+level-0 range line again into a line buffer, so that the words it writes carry
+the values of the raw neighbours. It commits a line once the line buffer is
+present and every evaluated tile of the line has been accepted on both raw
+ports.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - queue read of all eight SRAMs
+   * - 1
+     - capture registers beside the SRAMs
+   * - 2
+     - broadcast registers
+   * - 3
+     - tile input register
+   * - 4
+     - plane select, sample offsets
+   * - 5
+     - dzdx sx and dzdy sy as partial products
+   * - 6
+     - three-operand sum to 46 bits
+   * - 7
+     - clamp and leading-zero count
+   * - 8
+     - normalize
+   * - 9
+     - round and pack with stencil
+   * - 10
+     - output stage drives the raw-write port
+
+The first beat of a depth tile reaches the ports 10 cycles after its queue
+read, against a bound of 13. An assertion in ``zebu_ddc`` checks the bound.
+Beat k follows beat k-1 by one cycle, so a depth tile takes four cycles.
+
+The stages from the queue read to the output stage advance together on a
+registered hold signal. Hold is set when either row's output stages or the
+reduction unit's record buffer could overflow. The queue read sees hold one
+cycle before the later stages, so a read that was issued is always captured.
+``raw_*_ready`` moves only the output stages of its own row.
+
+Performance
+-----------
+
+With both raw ports and the metadata port ready, and a memory that returns a
+line every cycle, the block evaluates one depth tile every four cycles. The
+testbench's workload prints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - figure
+     - measurement at the ports
+   * - ``tile_interval_cycles``
+     - cycles between the first north beats of the first and last compressed
+       tile of a run of 64, divided by 63
+   * - ``first_beat_latency_cycles``
+     - in a pass that starts empty, cycles from the acceptance of the first
+       tile's select line to its first north beat, less the two cycles of
+       the fill write (the queue reads a slot two cycles after its last line
+       is accepted when the pipeline is idle)
+   * - ``pass_latency_cycles``
+     - cycles from a change on ``pass_in`` to the same change on ``pass_out``
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - core clock ``clk``
+     - 888.89 ps in ``func``, 10 ns in ``shift``
+   * - APB clock ``apb_pclk``
+     - 5 ns in ``func``, 10 ns in ``shift``
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+   * - corners
+     - setup at SS (0.63 V, 100 C); hold at SS and FF
+   * - port delays
+     - read ports 400 ps; raw-write and metadata 356 ps; pass-through 489 ps
+       in, 400 ps out; APB 2.0 ns; others 489 ps
+   * - utilization
+     - tile 58%, top 52% (flat); channels at most 12 um
+   * - layers
+     - tile M1 to M5, top M1 to M7
+   * - SLVT
+     - at most 25% of the cells of each level
+   * - static IR drop
+     - 1.0% in the tile and 2.0% at the top (3% per rail in all)
+   * - size
+     - 22,000 cells per tile, 15,000 of the top's own
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` and ``apb_pclk`` are asynchronous. Single bits cross through
+``ddc_sync`` (two flip-flops). The start command and the counter snapshot use
+toggle handshakes, and the configuration is quasi-static: it is copied into the
+core domain when the start toggle has been synchronized, and the APB side does
+not change it while ``BUSY`` is 1. Each domain's reset also reaches the other
+domain through a reset synchronizer ``ddc_reset_sync``, which clears that
+side's end of every handshake. The reset rules and minimum lengths are in the
+interface document, section "Resets".
+
+Flip-flops have synchronous resets, except the reset synchronizers, because
+no ASAP7 scan flip-flop has an asynchronous reset. Clock gates are ``ICGx*``
+cells behind ``ddc_clock_gate``, whose test enable is ``scan_en``.
+
+Scan
+----
+
+Scan is full. Each evaluation tile has two chains. Top chain k runs from
+``scan_in[k]`` through tile chain k mod 2 of tile k / 2 and then through a
+segment of top registers that ends in the west strip. A chain that changes
+clock or crosses a level boundary gets a lockup latch. No chain ends on the
+first stage of a synchronizer.
