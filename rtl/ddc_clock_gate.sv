@@ -1,0 +1,16 @@
+module ddc_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  // kit cell, so that synthesis keeps a real integrated clock gate
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK (clk),
+    .ENA (en),
+    .SE  (test_en),
+    .GCLK(gclk)
+  );
+
+endmodule
