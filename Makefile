@@ -1,0 +1,84 @@
+include tools/flow.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+
+TILE_RTL = rtl/ddc_clock_gate.sv rtl/lane.sv rtl/tile_out.sv rtl/ddc_tile.sv
+TILE_SDC = constraints/ddc_tile.sdc
+TILE_BUILD = build/ddc_tile
+TILE_NETLIST = $(TILE_BUILD)/synth/ddc_tile.v
+TILE_RESULTS = $(TILE_BUILD)/results/asap7/ddc_tile/base
+TILE_LOGS = $(TILE_BUILD)/logs/asap7/ddc_tile/base
+TILE_CONFIG = flow/ddc_tile/config.mk
+TILE_UTILIZATION = 0.58
+TILE_MARGIN_UM = 1.08
+
+# cells without a scan twin, on the command line because the platform sets the list
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(TILE_DONT_USE)" $(FLOW_TOOLS) \
+  -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+
+.PHONY: tile-synth tile-floorplan tile-place tile-place-equiv
+
+tile-synth: $(TILE_NETLIST) $(TILE_BUILD)/outline.mk
+
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+
+tile-place: $(TILE_BUILD)/ddc_tile_placed.def $(TILE_BUILD)/ddc_tile_placed.png $(TILE_BUILD)/ddc_tile_placed_timing.txt
+
+tile-place-equiv: $(TILE_BUILD)/equiv_place/passed
+
+# synthesis
+$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+	mkdir -p $(TILE_BUILD)/synth
+	$(call synthesize,ddc_tile,$(TILE_SDC),$@,$(TILE_BUILD)/synth,R L SL,$(TILE_RTL))
+
+$(TILE_BUILD)/outline.mk: $(TILE_NETLIST) flow/ddc_tile/outline.tcl
+	NETLIST=$(TILE_NETLIST) DESIGN_NAME=ddc_tile UTILIZATION=$(TILE_UTILIZATION) \
+	CORE_MARGIN_UM=$(TILE_MARGIN_UM) OUTLINE=$@ FLOW_HOME=$(FLOW_HOME) \
+	$(call layout_script,flow/ddc_tile/outline.tcl,$(TILE_BUILD)/outline.log)
+	grep outline: $(TILE_BUILD)/outline.log
+
+# the stock flow takes the netlist as it stands
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
+	mkdir -p $(TILE_RESULTS)
+	cp $< $@
+
+$(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
+	mkdir -p $(TILE_RESULTS)
+	cp $< $@
+
+# floorplan, pins, scan flops, taps, power grid
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc \
+    $(TILE_BUILD)/outline.mk $(TILE_CONFIG) flow/ddc_tile/pins.tcl flow/ddc_tile/scan_swap.tcl flow/ddc_tile/pdn.tcl
+	$(TILE_FLOW) clean_floorplan
+	$(TILE_FLOW) floorplan
+
+# placement with the lane slices and scan chains
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb \
+    flow/ddc_tile/slices.tcl flow/ddc_tile/scan_stitch.tcl flow/ddc_tile/slice_lock.tcl flow/ddc_tile/slice_check.tcl \
+    $(TILE_CONFIG)
+	$(TILE_FLOW) clean_place
+	$(TILE_FLOW) place
+
+$(TILE_BUILD)/ddc_tile_placed.def: $(TILE_RESULTS)/3_place.odb flow/common/write_def.tcl
+	ODB=$< DEF=$@ $(call layout_script,flow/common/write_def.tcl,$(TILE_BUILD)/write_def.log)
+
+$(TILE_BUILD)/ddc_tile_placed.png: $(TILE_BUILD)/ddc_tile_placed.def flow/common/picture.tcl
+	DEF=$< IMAGE=$@ FLOW_HOME=$(FLOW_HOME) $(call viewer_script,flow/common/picture.tcl,$(TILE_BUILD)/picture.log)
+
+$(TILE_BUILD)/ddc_tile_placed_timing.txt: $(TILE_RESULTS)/3_place.odb flow/common/placed_timing.tcl
+	SIGNOFF_MODE=func ODB=$< SDC=$(TILE_SDC) REPORT=$@ FLOW_HOME=$(FLOW_HOME) \
+	$(call layout_script,flow/common/placed_timing.tcl,$(TILE_BUILD)/placed_timing.log)
+	head -20 $@
+
+# placed netlist against the RTL
+$(TILE_BUILD)/ddc_tile_placed_functional.v: $(TILE_RESULTS)/3_place.odb flow/common/write_netlist.tcl
+	ODB=$< NETLIST=$@ $(call layout_script,flow/common/write_netlist.tcl,$(TILE_BUILD)/write_netlist.log)
+
+$(TILE_BUILD)/equiv_place/passed: $(TILE_BUILD)/ddc_tile_placed_functional.v $(TILE_RTL) tools/equiv.sh
+	$(call equivalence,ddc_tile,$<,$(TILE_BUILD)/synth/stages,$(realpath $(TILE_BUILD))/equiv_place,$(TILE_RTL))
+	touch $@

@@ -1,0 +1,29 @@
+export DESIGN_NAME = ddc_tile
+export DESIGN_NICKNAME = ddc_tile
+export PLATFORM = asap7
+
+export VERILOG_FILES = rtl/ddc_clock_gate.sv rtl/lane.sv rtl/tile_out.sv rtl/ddc_tile.sv
+export SDC_FILE = constraints/ddc_tile.sdc
+export SYNTH_NETLIST_FILES = build/ddc_tile/synth/ddc_tile.v
+
+# libraries: registers and clock buffers in RVT
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+include build/ddc_tile/outline.mk
+export FOOTPRINT_TCL = flow/ddc_tile/pins.tcl
+export POST_FLOORPLAN_TCL = flow/ddc_tile/scan_swap.tcl
+export PDN_TCL = flow/ddc_tile/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.66
+export PRE_GLOBAL_PLACE_TCL = flow/ddc_tile/slices.tcl
+export POST_GLOBAL_PLACE_TCL = flow/ddc_tile/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = flow/ddc_tile/slice_lock.tcl
+export POST_DETAIL_PLACE_TCL = flow/ddc_tile/slice_check.tcl
