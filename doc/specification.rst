@@ -307,3 +307,42 @@ Scan is full. Each evaluation tile has two chains. Top chain k runs from
 segment of top registers that ends in the west strip. A chain that changes
 clock or crosses a level boundary gets a lockup latch. No chain ends on the
 first stage of a synchronizer.
+
+Tile port budgets
+-----------------
+
+The tile is timed alone against budgets taken from the top's paths. Every
+port has a minimum of 0, because the top's fastest clock-to-output (about
+40 ps at FF) covers the clock skew between the levels. Drivers are
+``BUFx4_ASAP7_75t_R`` and loads 5 fF, as at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - ports
+     - max (ps)
+     - made up of
+   * - ``in_load``, ``in_planes``, ``in_sel``, ``hold``, ``rst_n``,
+       ``scan_en``, ``scan_in``
+     - 350
+     - top register clock-to-output at SS (about 100), up to 150 um of
+       buffered wire fanning out to eight tiles (about 190), 60 of skew
+       between the levels
+   * - ``tile_row``, ``tile_col``
+     - 20
+     - tie cells beside each instance
+   * - ``out_pop``
+     - 650
+     - the top's raw ready input (356), an AND gate (25), the buffer tree
+       along the row of eight tiles (270)
+   * - ``out_data``
+     - 400 out
+     - the top's raw-write output budget (356) and up to 40 um of wire with
+       one buffer (44)
+   * - ``range_*``, ``scan_out``
+     - 250 out
+     - about 150 um of wire (160), top register setup (30), skew (60)
+   * - every port in ``shift``
+     - 2,500
+     - as at the top
