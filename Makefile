@@ -10,6 +10,7 @@ TILE_NETLIST = $(TILE_BUILD)/synth/ddc_tile.v
 TILE_RESULTS = $(TILE_BUILD)/results/asap7/ddc_tile/base
 TILE_LOGS = $(TILE_BUILD)/logs/asap7/ddc_tile/base
 TILE_CONFIG = flow/ddc_tile/config.mk
+TILE_VIEWS = $(TILE_BUILD)/views
 TILE_UTILIZATION = 0.58
 TILE_MARGIN_UM = 1.08
 
@@ -21,7 +22,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(TILE_DONT_USE)" $(FLOW_TOOLS) \
   -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: tile-synth tile-floorplan tile-place tile-place-equiv
+.PHONY: tile-synth tile-floorplan tile-place tile-place-equiv tile-cts tile-route tile-final tile-views
 
 tile-synth: $(TILE_NETLIST) $(TILE_BUILD)/outline.mk
 
@@ -30,6 +31,15 @@ tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_BUILD)/ddc_tile_placed.def $(TILE_BUILD)/ddc_tile_placed.png $(TILE_BUILD)/ddc_tile_placed_timing.txt
 
 tile-place-equiv: $(TILE_BUILD)/equiv_place/passed
+
+tile-cts: $(TILE_BUILD)/ddc_tile_cts_timing.txt
+
+tile-route: $(TILE_RESULTS)/5_route.odb
+
+tile-final: $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/ddc_tile_final.png \
+  $(TILE_BUILD)/ddc_tile_final_func_timing.txt $(TILE_BUILD)/ddc_tile_final_shift_timing.txt
+
+tile-views: $(TILE_VIEWS)/ddc_tile.lef $(TILE_VIEWS)/ddc_tile_slow.lib $(TILE_VIEWS)/ddc_tile_fast.lib
 
 # synthesis
 $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
@@ -82,3 +92,58 @@ $(TILE_BUILD)/ddc_tile_placed_functional.v: $(TILE_RESULTS)/3_place.odb flow/com
 $(TILE_BUILD)/equiv_place/passed: $(TILE_BUILD)/ddc_tile_placed_functional.v $(TILE_RTL) tools/equiv.sh
 	$(call equivalence,ddc_tile,$<,$(TILE_BUILD)/synth/stages,$(realpath $(TILE_BUILD))/equiv_place,$(TILE_RTL))
 	touch $@
+
+# clock tree, then repair against the port budgets that the tree sets
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) \
+    flow/ddc_tile/cts_repair.tcl flow/ddc_tile/rc.tcl $(TILE_CONFIG)
+	$(TILE_FLOW) clean_cts
+	$(TILE_FLOW) cts
+
+$(TILE_BUILD)/ddc_tile_cts_timing.txt: $(TILE_RESULTS)/4_cts.odb flow/common/stage_timing.tcl
+	ODB=$< SDC=$(TILE_SDC) RC_TCL=flow/ddc_tile/rc.tcl REPORT=$@ \
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(call layout_script,flow/common/stage_timing.tcl,$(TILE_BUILD)/cts_timing.log)
+	head -5 $@
+
+# global route with repair, detailed route, filler cells
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG)
+	$(TILE_FLOW) clean_route
+	$(TILE_FLOW) route
+
+# extraction, final report and GDS
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb $(TILE_CONFIG)
+	$(TILE_FLOW) clean_finish
+	$(TILE_FLOW) finish
+
+$(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef: $(TILE_RESULTS)/6_final.gds
+
+$(TILE_BUILD)/ddc_tile_final_%_timing.txt: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) flow/common/stage_timing.tcl
+	SIGNOFF_MODE=$* ODB=$< SPEF=$(TILE_RESULTS)/6_final.spef SDC=$(TILE_SDC) RC_TCL=flow/ddc_tile/rc.tcl REPORT=$@ \
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(call layout_script,flow/common/stage_timing.tcl,$(TILE_BUILD)/final_$*_timing.log)
+	head -5 $@
+
+$(TILE_BUILD)/ddc_tile_final.png: $(TILE_RESULTS)/6_final.def flow/common/picture.tcl
+	DEF=$< IMAGE=$@ FLOW_HOME=$(FLOW_HOME) $(call viewer_script,flow/common/picture.tcl,$(TILE_BUILD)/final_picture.log)
+
+# views for the top, one corner a session, from constraints without the input drivers,
+# whose delay would otherwise count into every arc of the view
+$(TILE_VIEWS)/ddc_tile_views.sdc: $(TILE_SDC)
+	mkdir -p $(TILE_VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TILE_VIEWS)/ddc_tile_slow.lib $(TILE_VIEWS)/ddc_tile.lef &: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
+    $(TILE_VIEWS)/ddc_tile_views.sdc flow/common/views.tcl
+	CORNER=slow ODB=$< SPEF=$(TILE_RESULTS)/6_final.spef SDC=$(TILE_VIEWS)/ddc_tile_views.sdc \
+	LIB=$(TILE_VIEWS)/ddc_tile_slow.lib LEF=$(TILE_VIEWS)/ddc_tile.lef FLOW_HOME=$(FLOW_HOME) \
+	$(call layout_script,flow/common/views.tcl,$(TILE_VIEWS)/views_slow.log)
+
+$(TILE_VIEWS)/ddc_tile_fast.lib: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
+    $(TILE_VIEWS)/ddc_tile_views.sdc flow/common/views.tcl
+	CORNER=fast ODB=$< SPEF=$(TILE_RESULTS)/6_final.spef SDC=$(TILE_VIEWS)/ddc_tile_views.sdc \
+	LIB=$@ FLOW_HOME=$(FLOW_HOME) $(call layout_script,flow/common/views.tcl,$(TILE_VIEWS)/views_fast.log)
+
+# floorplan and scan targets that sign-off does not measure
+.PHONY: tile-floorplan-check
+tile-floorplan-check: $(TILE_BUILD)/ddc_tile_placed.def
+	python3 checks/floorplan.py --level tile --def $< --config $(TILE_CONFIG) > $(TILE_BUILD)/floorplan_check.txt; s=$$?; cat $(TILE_BUILD)/floorplan_check.txt; exit $$s
