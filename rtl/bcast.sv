@@ -1,0 +1,83 @@
+module bcast (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         hold_late,
+  input  logic         read_q,
+  input  logic [511:0] coef_rdata,
+  input  logic [511:0] sel_rdata,
+  input  logic [39:6]  raw_base,
+  output logic         in_load,
+  output logic [463:0] planes_west,
+  output logic [463:0] planes_east,
+  output logic [511:0] tile_sel,
+  output logic [39:6]  tile_base
+);
+
+  logic         cap_valid;
+  logic [463:0] cap_planes;
+  logic [19:0]  cap_index;
+  logic [511:0] cap_sel;
+  logic         cap_gclk;
+  logic         bc_gclk;
+  logic [511:0] sel_order;
+
+  // two equal copies for the two halves of the columns: keep synthesis from joining them
+  (* keep *) logic [463:0] copy_west;
+  (* keep *) logic [463:0] copy_east;
+
+  assign planes_west = copy_west;
+  assign planes_east = copy_east;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cap_valid <= 1'b0;
+      in_load <= 1'b0;
+    end else if (!hold_late) begin
+      cap_valid <= read_q;
+      in_load <= cap_valid;
+    end
+  end
+
+  // capture beside the srams, in the cycle after every read
+  ddc_clock_gate u_cg_capture (
+    .clk(clk),
+    .en(read_q),
+    .test_en(scan_en),
+    .gclk(cap_gclk)
+  );
+
+  always_ff @(posedge cap_gclk) begin
+    for (int k = 0; k < 4; k++) begin
+      cap_planes[116*k +: 116] <= coef_rdata[128*k +: 116];
+    end
+    cap_index <= {coef_rdata[251:244], coef_rdata[127:116]};
+    cap_sel <= sel_rdata;
+  end
+
+  // selects of north tile t are byte t of each select sram, south tile t byte 8+t
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      for (int k = 0; k < 4; k++) begin
+        sel_order[32*t + 8*k +: 8] = cap_sel[128*k + 8*t +: 8];
+        sel_order[256 + 32*t + 8*k +: 8] = cap_sel[128*k + 64 + 8*t +: 8];
+      end
+    end
+  end
+
+  // broadcast, one plane copy for each half of the columns
+  ddc_clock_gate u_cg_bcast (
+    .clk(clk),
+    .en(cap_valid && !hold_late),
+    .test_en(scan_en),
+    .gclk(bc_gclk)
+  );
+
+  always_ff @(posedge bc_gclk) begin
+    copy_west <= cap_planes;
+    copy_east <= cap_planes;
+    tile_sel <= sel_order;
+    tile_base <= raw_base + {10'd0, cap_index, 4'd0} + {12'd0, cap_index, 2'd0};
+  end
+
+endmodule

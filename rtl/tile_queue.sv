@@ -1,0 +1,332 @@
+module tile_queue (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic [35:0]   clear_z0,
+  input  logic [7:0]    clear_stencil,
+  input  logic          reserve,
+  output logic          room,
+  input  logic          line_push,
+  input  logic [15:0]   line_num,
+  input  logic [15:0]   line_eval,
+  input  logic [15:0]   line_clear,
+  output logic          line_room,
+  input  logic          fill_push,
+  input  logic [511:0]  fill_data,
+  output logic          fill_ready,
+  input  logic          hold_early,
+  input  logic          hold_late,
+  output logic          read_go,
+  output logic          read_q,
+  output logic [511:0]  coef_rdata,
+  output logic [511:0]  sel_rdata,
+  output logic          empty
+);
+
+  function automatic logic [3:0] lowest(input logic [15:0] mask);
+    lowest = 4'd0;
+    for (int j = 15; j >= 0; j--) begin
+      if (mask[j]) begin
+        lowest = 4'(j);
+      end
+    end
+  endfunction
+
+  // slot accounting
+  logic [7:0] rd_ptr;
+  logic [7:0] fill_ptr;
+  logic [8:0] reserved_count;
+  logic [8:0] filled_count;
+  logic [8:0] unfilled_count;
+  logic [1:0] gap;
+  logic       fill_go;
+  logic       fill_done;
+
+  // line tracker
+  logic [47:0] line_head;
+  logic [1:0]  line_count;
+  logic        line_pop;
+  logic        cur_valid;
+  logic [15:0] cur_line;
+  logic [15:0] cur_left;
+  logic [15:0] cur_clear;
+  logic [3:0]  cur_pos;
+  logic        cur_is_clear;
+  logic        second;
+  logic [15:0] left_next;
+  logic [3:0]  pos_next;
+  logic [3:0]  pos_load;
+
+  // fill buffer
+  logic [511:0] fb_data [2];
+  logic         fb_wr;
+  logic         fb_rd;
+  logic [1:0]   fb_count;
+  logic [1:0]   fb_next;
+  logic         fb_pop;
+  logic [511:0] fb_head;
+
+  // evaluation read, at most once every four advancing edges
+  logic spaced;
+
+  assign spaced = !read_q && (gap == 2'd3 || (gap == 2'd2 && !hold_late));
+  assign read_go = filled_count != 9'd0 && !hold_early && spaced;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+      gap <= 2'd3;
+    end else begin
+      read_q <= read_go;
+      if (read_q) begin
+        gap <= 2'd0;
+      end else if (!hold_late && gap != 2'd3) begin
+        gap <= gap + 1'b1;
+      end
+    end
+  end
+
+  // fills wait for cycles without a read
+  logic flat_ready;
+  logic plane_ready;
+  logic coef_write;
+  logic sel_write;
+
+  assign flat_ready = cur_valid && cur_is_clear && unfilled_count != 9'd0;
+  assign plane_ready = cur_valid && !cur_is_clear && fb_count != 2'd0;
+  assign fill_go = (flat_ready || plane_ready) && !read_go;
+  assign fill_done = fill_go && (cur_is_clear || second);
+  assign fb_pop = fill_go && !cur_is_clear;
+  assign coef_write = fill_go && (cur_is_clear || !second);
+  assign sel_write = fill_go && (cur_is_clear || second);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_ptr <= '0;
+      fill_ptr <= '0;
+      reserved_count <= '0;
+      filled_count <= '0;
+      unfilled_count <= '0;
+    end else begin
+      if (read_go) begin
+        rd_ptr <= rd_ptr + 1'b1;
+      end
+      if (fill_done) begin
+        fill_ptr <= fill_ptr + 1'b1;
+      end
+      case ({reserve, read_go})
+        2'b10: reserved_count <= reserved_count + 1'b1;
+        2'b01: reserved_count <= reserved_count - 1'b1;
+        default: reserved_count <= reserved_count;
+      endcase
+      case ({fill_done, read_go})
+        2'b10: filled_count <= filled_count + 1'b1;
+        2'b01: filled_count <= filled_count - 1'b1;
+        default: filled_count <= filled_count;
+      endcase
+      case ({reserve, fill_done})
+        2'b10: unfilled_count <= unfilled_count + 1'b1;
+        2'b01: unfilled_count <= unfilled_count - 1'b1;
+        default: unfilled_count <= unfilled_count;
+      endcase
+    end
+  end
+
+  assign room = !reserved_count[8];
+  assign empty = reserved_count == 9'd0;
+
+  // line tracker gives the tile index of each fill
+  ddc_fifo #(
+    .WIDTH(48),
+    .DEPTH(2)
+  ) u_lines (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(line_push),
+    .push_data({line_clear, line_eval, line_num}),
+    .pop(line_pop),
+    .head(line_head),
+    .second(),
+    .count(line_count)
+  );
+
+  assign line_room = line_count != 2'd2;
+  assign left_next = cur_left & ~(16'd1 << cur_pos);
+  assign pos_next = lowest(left_next);
+  assign pos_load = lowest(line_head[31:16]);
+  assign line_pop = line_count != 2'd0 && (!cur_valid || (fill_done && left_next == 16'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      if (line_pop) begin
+        cur_valid <= 1'b1;
+      end else if (fill_done && left_next == 16'd0) begin
+        cur_valid <= 1'b0;
+      end
+      if (fill_go && !cur_is_clear) begin
+        second <= !second;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_pop) begin
+      cur_line <= line_head[15:0];
+      cur_left <= line_head[31:16];
+      cur_clear <= line_head[47:32];
+      cur_pos <= pos_load;
+      cur_is_clear <= line_head[6'd32 + {2'd0, pos_load}];
+    end else if (fill_done) begin
+      cur_left <= left_next;
+      cur_pos <= pos_next;
+      cur_is_clear <= cur_clear[pos_next];
+    end
+  end
+
+  // fill buffer
+  assign fb_next = fb_count + {1'b0, fill_push} - {1'b0, fb_pop};
+  assign fb_head = fb_data[fb_rd];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fb_wr <= 1'b0;
+      fb_rd <= 1'b0;
+      fb_count <= '0;
+      fill_ready <= 1'b0;
+    end else begin
+      if (fill_push) begin
+        fb_wr <= ~fb_wr;
+      end
+      if (fb_pop) begin
+        fb_rd <= ~fb_rd;
+      end
+      fb_count <= fb_next;
+      fill_ready <= fb_next != 2'd2;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_fill
+    logic gclk;
+
+    ddc_clock_gate u_cg (
+      .clk(clk),
+      .en(fill_push && fb_wr == e[0]),
+      .test_en(scan_en),
+      .gclk(gclk)
+    );
+
+    logic [511:0] entry;
+
+    always_ff @(posedge gclk) begin
+      entry <= fill_data;
+    end
+
+    assign fb_data[e] = entry;
+  end
+
+  // sram ports: a read of all eight wins over a fill
+  logic [19:0]  tile_index;
+  logic [7:0]   addr;
+  logic [127:0] coef_wdata [4];
+  logic [127:0] sel_wdata [4];
+
+  assign tile_index = {cur_line, cur_pos};
+  assign addr = read_go ? rd_ptr : fill_ptr;
+
+  // the tile index travels in bits 127:116 of planes 0 and 1
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      coef_wdata[k] = cur_is_clear ? 128'd0 : {12'd0, fb_head[128*k +: 116]};
+      sel_wdata[k] = cur_is_clear ? 128'd0 : fb_head[128*k +: 128];
+    end
+    if (cur_is_clear) begin
+      coef_wdata[0][115:108] = clear_stencil;
+      coef_wdata[0][35:0] = clear_z0;
+    end
+    coef_wdata[0][127:116] = tile_index[11:0];
+    coef_wdata[1][123:116] = tile_index[19:12];
+  end
+
+  logic coef_ce;
+  logic sel_ce;
+
+  assign coef_ce = read_go || coef_write;
+  assign sel_ce = read_go || sel_write;
+
+  ddc_sram u_sram_c0 (
+    .clk(clk),
+    .ce(coef_ce),
+    .we(coef_write),
+    .addr(addr),
+    .wdata(coef_wdata[0]),
+    .rdata(coef_rdata[127:0])
+  );
+
+  ddc_sram u_sram_c1 (
+    .clk(clk),
+    .ce(coef_ce),
+    .we(coef_write),
+    .addr(addr),
+    .wdata(coef_wdata[1]),
+    .rdata(coef_rdata[255:128])
+  );
+
+  ddc_sram u_sram_c2 (
+    .clk(clk),
+    .ce(coef_ce),
+    .we(coef_write),
+    .addr(addr),
+    .wdata(coef_wdata[2]),
+    .rdata(coef_rdata[383:256])
+  );
+
+  ddc_sram u_sram_c3 (
+    .clk(clk),
+    .ce(coef_ce),
+    .we(coef_write),
+    .addr(addr),
+    .wdata(coef_wdata[3]),
+    .rdata(coef_rdata[511:384])
+  );
+
+  ddc_sram u_sram_s0 (
+    .clk(clk),
+    .ce(sel_ce),
+    .we(sel_write),
+    .addr(addr),
+    .wdata(sel_wdata[0]),
+    .rdata(sel_rdata[127:0])
+  );
+
+  ddc_sram u_sram_s1 (
+    .clk(clk),
+    .ce(sel_ce),
+    .we(sel_write),
+    .addr(addr),
+    .wdata(sel_wdata[1]),
+    .rdata(sel_rdata[255:128])
+  );
+
+  ddc_sram u_sram_s2 (
+    .clk(clk),
+    .ce(sel_ce),
+    .we(sel_write),
+    .addr(addr),
+    .wdata(sel_wdata[2]),
+    .rdata(sel_rdata[383:256])
+  );
+
+  ddc_sram u_sram_s3 (
+    .clk(clk),
+    .ce(sel_ce),
+    .we(sel_write),
+    .addr(addr),
+    .wdata(sel_wdata[3]),
+    .rdata(sel_rdata[511:384])
+  );
+
+endmodule
