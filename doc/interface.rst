@@ -159,12 +159,14 @@ asserted: no return of a request made before a core reset may reach the block
 after it. The testbench's memory model does the same.
 
 The order of the block's requests is the following, and a testbench may check
-it. For each 16-tile line of metadata the walker requests the metadata line,
-then for each compressed entry of that line, in tile order, its coefficient
-line and then its select line. The reduction unit requests the metadata line
-and the level-0 range line of each line that holds a cleared or compressed
-tile. Its two requests may come between any two of the walker's, but always
-after the walker's request of that metadata line.
+it. The walker requests the metadata lines in order, at most two lines ahead
+of the line whose entries it is classifying, and the plane lines of the
+compressed entries in tile order, the coefficient line before the select line.
+A plane line always follows the metadata line of its tile. The reduction unit
+requests the metadata line and the level-0 range line of each line that holds
+a cleared or compressed tile, in line order. Its requests may come between any
+two of the walker's, but always after the walker's request of that metadata
+line.
 
 Raw-write ports
 ---------------
@@ -207,7 +209,10 @@ in this order:
 #. the metadata words of the line that hold an evaluated tile, in address order.
 
 A word that holds an evaluated tile also carries its other tile's value as
-read by the reduction unit at the start of the commit. Lines commit in order.
+read by the reduction unit at the start of the commit. A 2x2 word holds two
+groups, and both of its records are computed from the line's level-0 records
+after the rewrite, including the group that has no evaluated tile. The 2x2
+range surface is never read. Lines commit in order.
 No line that holds only raw or reserved entries is written. Within a pass the
 block reads no address that it writes later in the pass, and writes each word
 at most once, so the order between the metadata port and the memory read port

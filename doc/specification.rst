@@ -229,11 +229,34 @@ reduction unit's record buffer could overflow. The queue read sees hold one
 cycle before the later stages, so a read that was issued is always captured.
 ``raw_*_ready`` moves only the output stages of its own row.
 
+Hold and buffer depths
+~~~~~~~~~~~~~~~~~~~~~~
+
+A hold decided at edge t stops pushes into the output stages from edge t+3
+on, so the decision looks three advancing edges ahead. Each row controller
+keeps a shadow of its row's output stages: a delay line d4..d9 of the beats in
+the lanes and the occupancy of the 4-entry stage. The beats that can still be
+pushed within three edges are P3 = d4 + d9 + 2(d5 + d8) + 3(d6 + d7), and hold
+is set for the next cycle when either row has occupancy + P3 > 4, or when the
+reduction unit's 16 record slots are all allocated. A pop in the same edge is
+never counted. With both ports ready the occupancy stays at 1 and P3 is at
+most 3, so hold never rises and the interval stays at four cycles.
+
+The reduction unit allocates a record slot at each queue read and frees it
+when the record has been merged into a line buffer. At most five depth tiles
+are between the queue read and their record, so a full record buffer cannot
+stop the tiles that free it. Its two line buffers are assigned to lines in
+order; the pipeline is never held for a line buffer, because with one-tile
+lines an earlier line's tile can still be in the lanes.
+
 Performance
 -----------
 
-With both raw ports and the metadata port ready, and a memory that returns a
-line every cycle, the block evaluates one depth tile every four cycles. The
+With both raw ports and the metadata port ready, and a memory that takes a
+request every cycle and returns each line 20 cycles after its request, the
+block evaluates one depth tile every four cycles. With 32 requests outstanding
+and two line reads for each compressed tile, the interval holds for return
+latencies up to about 60 cycles. The
 testbench's workload prints:
 
 .. list-table::

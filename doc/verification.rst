@@ -1,0 +1,156 @@
+Verification of ZEBU-DDC
+========================
+
+The top-level testbench ``zebu_ddc_tb`` drives ``zebu_ddc`` (instance
+``dut``) from its ports only. It loads a test case from ``tests/cases/<case>``
+(the files of the reference model's generator), plays the memory system around
+the block, programs it over APB and compares every transfer with the case's
+expected files as it happens. A run is chosen with plusargs and ends with
+``BENCH PASS`` only when no check failed and the run reached its end.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - job
+   * - ``ddc_tb_pkg``
+     - case files, the memory image seen by the block, the expected transfers
+       of the pass in progress, and the error count
+   * - ``ddc_tb_memory``
+     - read port: request ready at a set percentage, in-order returns after a
+       fixed latency, a random latency of 1 to 100 cycles, or in bursts
+   * - ``ddc_tb_raw_sink``
+     - one instance for each raw-write port, ready at a set percentage or
+       stalled by the test
+   * - ``ddc_tb_meta_sink``
+     - metadata port, ready at a set percentage or in stretches of set lengths
+   * - ``ddc_tb_apb``
+     - APB master on ``apb_pclk``, driving on the falling edge, with idle
+       cycles between accesses
+
+At the start of each pass the testbench plans the pass from the memory image
+as it stands: the walker's requests (the metadata line, then the coefficient
+and select line of each compressed entry), the reduction unit's two requests
+of each line with work, the raw beats of every evaluated tile, and the
+metadata writes of every commit with their data. A pass after a core reset is
+planned the same way, so tiles already marked raw drop out of the plan.
+
+The following is checked in every run:
+
+- memory requests are aligned to 64 bytes, lie in the metadata, level-0 range
+  or compressed surface of the case, follow the order of the interface
+  document (Interface of ZEBU-DDC, section "Memory read port"), never read a
+  line that the pass has written, and never exceed 32 outstanding;
+- every outstanding request is dropped while ``rst_n`` is low;
+- raw beats come in plan order on each port with the address and data of
+  ``exp_raw.hex``, and each port runs at most 17 beats ahead of the other
+  (the four beats of the output stage and the 13-cycle bound of the pipeline);
+- metadata writes are 8-byte aligned and come in commit order with the data of
+  the expected files, and no write of a line is presented before every beat of
+  every evaluated tile of that line was taken on both raw ports;
+- every valid holds with its payload until taken, and no request or write
+  appears without a START;
+- the valid and ready outputs of a domain are 0 in reset;
+- ``pass_out`` equals ``pass_in`` two ``clk`` cycles earlier, with new random
+  data on ``pass_in`` every cycle;
+- at the end of a pass ``BUSY`` falls only once every planned transfer was
+  made, ``DONE`` and ``ERROR`` are right, the four counters match the plan,
+  and the memory image matches ``exp_meta.hex``, ``exp_range.hex`` and
+  ``exp_group.hex``, with every evaluated tile's eight rows written.
+
+Accesses other than counter reads and ``START`` get no wait state. A counter
+read may wait four ``clk`` cycles plus four ``apb_pclk`` cycles, with one more
+for the edges. An access that starts while the APB reset synchronizer still
+holds may wait three cycles (two for the synchronizer and one for the edge at
+which the access began).
+
+Runs
+----
+
+``+period_ns`` sets the ``clk`` period of every run. ``apb_pclk`` runs at
+5 ns with a start phase that follows ``+seed``. Resets are held for 10 ns, the
+minimum, unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - plusargs
+     - purpose
+     - review case
+   * - ``+test=workload +case=workload``
+     - one pass with every port ready and a line returned every cycle. Prints
+       the three figures of the Performance table of the specification
+     - performance
+   * - ``+test=rawstall +case=workload``
+     - ready held low on the north port, the south port and both, starting
+       after each beat of a depth tile for 1 to 8 cycles, then for 150 cycles
+       on each port alone, then random readiness of one or both ports
+     - R1
+   * - ``+test=readphase +case=workload``
+     - fixed latencies of 1 to 8 cycles, so that returns fall in every phase
+       of the four-cycle read cycle, bursts of 4, 16 and 32 returns, and a
+       random latency with request ready at 50%. The returns are counted by
+       their phase against the beats of the first tile, and each phase must
+       be hit
+     - R2
+   * - ``+test=metastall +case=mixed``
+     - ``meta_ready`` low for 200 to 400 cycles at a time, then for 1 to 3
+       cycles, with both raw ports ready
+     - R3
+   * - ``+test=corereset +case=mixed``
+     - core reset with reads outstanding and ``START`` in the first cycle after
+       it, a 37 ns reset during the commits followed by STATUS and counter
+       reads, ``START`` written while ``rst_n`` is low, and an idle reset that
+       keeps the APB registers. Each cut pass is run again to the full
+       expected memory state
+     - R6
+   * - ``+test=apbreset +case=mixed``
+     - APB reset in mid-traffic (10 ns and 23 ns), with ``BUSY`` at 1 until the
+       pass ends and no ``DONE``; APB reset at 18 offsets from 0.05 ns to
+       35 ns after a ``START``, where a START older than four ``apb_pclk``
+       periods must run; APB reset at 16 offsets into a counter snapshot, each
+       followed by an access in the first cycle after it
+     - R5
+   * - ``+test=resetmin +case=small +verilator+rand+reset+2 +verilator+seed+7``
+     - both resets from a random start state and again in mid-traffic, each
+       reset alone while idle and after a pass, with no memory request or
+       write without a START
+     - R5, R6
+   * - ``+test=random +case=mixed +seed=3``
+     - two passes with random readiness on every port and random latency,
+       then a pass over half the tiles with returns in bursts of 8
+     - all
+   * - ``+test=plain +case=corners``
+     - the arithmetic corners with ready ports, then with random readiness
+     - arithmetic
+   * - ``+test=apbrules +case=mixed``
+     - ID, unmapped addresses, read-back masks, ``CTRL`` written with bit 0 at
+       0, configuration writes and ``START`` refused while ``BUSY``, counters
+       while busy, a pass of 0 tiles, the same tiles run again with no write,
+       and the ``empty`` case
+     - APB
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - measurement
+   * - ``tile_interval_cycles``
+     - cycles between the first north beat of the first and of the 64th tile
+       of the first run of 64 compressed tiles, divided by 63 and rounded up
+   * - ``first_beat_latency_cycles``
+     - cycles from the edge that takes the select line of the first tile of
+       the pass to the edge that puts its first north beat on the port, less
+       two
+   * - ``pass_latency_cycles``
+     - cycles from the edge after which a marked value is driven on
+       ``pass_in`` to the edge after which it appears on ``pass_out``
