@@ -65,8 +65,9 @@ The following is checked in every run:
 Accesses other than counter reads and ``START`` get no wait state. A counter
 read may wait four ``clk`` cycles plus four ``apb_pclk`` cycles, with one more
 for the edges. An access that starts while the APB reset synchronizer still
-holds may wait three cycles (two for the synchronizer and one for the edge at
-which the access began).
+holds may wait three cycles more (two for the synchronizer and one for the
+edge at which the access began). An access with no ``apb_pready`` after 40
+wait states is given up and reported.
 
 Runs
 ----
