@@ -191,8 +191,8 @@ each raw-write port, in order k = 0, 1, 2, 3. With ``B`` the raw base and
 A slice holds the pixel's four samples, sample s in bits 40s+39:40s, each as
 {stencil[7:0], depth FP32[31:0]}. The two ports write the tiles in the same
 order, the order of the metadata, and each port's beats are in order. The two
-ports are independent: one may run ahead of the other by up to the depth of
-the output stage (four beats) plus the pipeline.
+ports are independent: one may run ahead of the other by at most 17 beats,
+the four beats of the output stage and the 13 cycles of the pipeline.
 
 Metadata port
 -------------
@@ -214,9 +214,9 @@ groups, and both of its records are computed from the line's level-0 records
 after the rewrite, including the group that has no evaluated tile. The 2x2
 range surface is never read. Lines commit in order.
 No line that holds only raw or reserved entries is written. Within a pass the
-block reads no address that it writes later in the pass, and writes each word
-at most once, so the order between the metadata port and the memory read port
-is free.
+block never reads an address after writing it, and writes each word at most
+once, so the order between the metadata port and the memory read port is
+free.
 
 The order between the metadata port and the raw-write ports is fixed by the
 commit rule above. The order between the north and south raw ports is free.
@@ -312,7 +312,8 @@ configuration that the core takes when it sees the start, so the configuration
 registers can be rewritten once ``BUSY`` is 0.
 
 The counters are cleared when a pass starts and count entries as the walker
-classifies them. A read of a counter returns a snapshot of all four, taken in
+classifies them. They belong to the core domain, so an APB reset leaves them
+as they are. A read of a counter returns a snapshot of all four, taken in
 the core domain after the access begins.
 
 Wait states
@@ -325,7 +326,9 @@ condition ends:
   (at most 4 ``clk`` cycles plus 4 ``apb_pclk`` cycles);
 - a write of ``START`` or a read of a counter while the core domain is in
   reset as seen in the APB domain; the access then proceeds as new once the
-  core leaves reset.
+  core leaves reset;
+- any access that begins while the APB domain's own reset synchronizer still
+  holds, at most three ``apb_pclk`` cycles after ``apb_presetn`` rises.
 
 Resets
 ------
@@ -399,7 +402,8 @@ Order where requests meet
      - Raw beats of both ports first, then range words, 2x2 words and entry
        words, as under "Metadata port".
    * - metadata write and memory read of one address
-     - Cannot occur within a pass (no address is read after it is written).
+     - The reduction unit reads a line before it writes words of it; no
+       address is read after it is written within a pass.
    * - APB write of configuration while ``BUSY``
      - Ignored, ``apb_pslverr`` 1.
    * - ``START`` while ``BUSY``
