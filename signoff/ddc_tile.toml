@@ -3,8 +3,8 @@ design = "designs/ddc_tile.json"
 
 [files]
 synth = "build/ddc_tile/synth/ddc_tile.v"
-def = "build/ddc_tile/final/ddc_tile.def"
-gds = "build/ddc_tile/final/ddc_tile.gds"
+def = "build/ddc_tile/results/asap7/ddc_tile/base/6_final.def"
+gds = "build/ddc_tile/results/asap7/ddc_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -27,3 +27,18 @@ export PRE_GLOBAL_PLACE_TCL = flow/ddc_tile/slices.tcl
 export POST_GLOBAL_PLACE_TCL = flow/ddc_tile/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/ddc_tile/slice_lock.tcl
 export POST_DETAIL_PLACE_TCL = flow/ddc_tile/slice_check.tcl
+
+# clock tree
+# The port budgets count from the built tree, so the tree step leaves repair to its hook,
+# which reads the constraints again first.
+export LAYER_PARASITICS_FILE = flow/ddc_tile/rc.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/ddc_tile/cts_repair.tcl
+export TILE_TIMING_SDC = constraints/ddc_tile.sdc
+
+# hold margin in ps: the fast corner's correlation with sign-off, and the 4 to 6 ps
+# that hold inside a block loses at the top
+export HOLD_SLACK_MARGIN = 15
+
+# setup margin in ps for the hold cells that global-route repair adds and for extraction
+export SETUP_SLACK_MARGIN = 10

@@ -64,8 +64,10 @@ foreach chain {0 1} members $chains {
     }
   }
 
-  # the tie cell that held scan_out in the RTL gives way to the last QN
+  # the tie cell that held scan_out in the RTL gives way to the last QN, which reaches
+  # the pin through a buffer there unless a port buffer already stands between
   set out_net [port_net "scan_out\[$chain\]"]
+  set port_buffer 0
   set driver ""
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -75,6 +77,7 @@ foreach chain {0 1} members $chains {
     if {![string match TIE* [[$tie getMaster] getName]]} {
       # a port buffer stands between: keep it, and drive its input
       set out_net [[$tie findITerm A] getNet]
+      set port_buffer 1
       foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} { set tie [$iterm getInst] }
       }
@@ -86,15 +89,24 @@ foreach chain {0 1} members $chains {
   }
   set last [lindex $order end 2]
   set last_net [[$last findITerm QN] getNet]
-  foreach iterm [$out_net getITerms] {
-    $iterm disconnect
-    $iterm connect $last_net
+  if {$port_buffer} {
+    foreach iterm [$out_net getITerms] {
+      $iterm disconnect
+      $iterm connect $last_net
+    }
+    foreach term [$out_net getBTerms] {
+      $term disconnect
+      $term connect $last_net
+    }
+    odb::dbNet_destroy $out_net
+  } else {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $last_net
+    [$buffer findITerm Y] connect $out_net
+    set pin [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    $buffer setLocation [$pin xMin] [[ord::get_db_core] yMin]
+    $buffer setPlacementStatus PLACED
   }
-  foreach term [$out_net getBTerms] {
-    $term disconnect
-    $term connect $last_net
-  }
-  odb::dbNet_destroy $out_net
   utl::info FLW 922 "scan chain $chain: [llength $order] flops, from [[lindex $order 0 2] getName] to [$last getName]"
 }
 
