@@ -134,3 +134,10 @@ The ``record`` check fails because ``runs/signoff.csv`` has no row for the
 tile yet. The timing views were checked only by reading them. The
 clock-to-output of ``out_data[0]`` at the smallest load is 326 ps at SS and
 171 ps at FF, and no top has been timed with them yet.
+
+Recorded run
+------------
+
+The same layout C was run again whole with ``--record`` at commit d67f86e,
+which wrote ``runs/signoff.csv`` and gave ``SIGNOFF PASS ddc_tile``. The
+report's lines are in ``runs/signoff_ddc_tile.txt``.

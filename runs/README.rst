@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that decided something. Setup is the worst slack at SS,
+hold the worst at FF, both in ``func`` after extraction unless the stage says
+otherwise. Overflow is global-route overflow in tracks; DRC counts the
+router's and the deck's markers outside the rules that stock blocks break.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - R01
+     - tile
+     - synthesis
+     - +18 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 1,649
+     - r01_tile_lanes.rst
+   * - R02-P
+     - tile
+     - detailed placement
+     - +40.8
+     - 0
+     - +1.3 (ideal clock)
+     - 
+     - 
+     - 2,044
+     - r02_tile_route.rst
+   * - R02-A
+     - tile
+     - sign-off
+     - +29.8
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 2,290
+     - r02_tile_route.rst
+   * - R02-C
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +15.1
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 2,185
+     - r02_tile_route.rst
