@@ -45,7 +45,7 @@ router's and the deck's markers outside the rules that stock blocks break.
      - +29.8
      - 0
      - +12.4
-     - 0
+     - not read
      - 0
      - 2,290
      - r02_tile_route.rst
@@ -55,7 +55,7 @@ router's and the deck's markers outside the rules that stock blocks break.
      - +15.1
      - 0
      - +13.2
-     - 0
+     - 294 (over adjusted capacity)
      - 0
      - 2,185
      - r02_tile_route.rst
