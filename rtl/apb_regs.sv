@@ -93,8 +93,25 @@ module apb_regs (
   assign is_config = (word >= 10'h004 && word <= 10'h00E) || word == 10'h010 || word == 10'h011;
   assign is_start = is_ctrl && apb_pwrite && apb_pwdata[0];
   assign busy = pending | busy_sync;
-  assign issue = (state == ST_IDLE && apb_psel && !apb_penable) ||
+
+  // An access whose setup phase fell in the reset synchronizer's last cycles is
+  // first seen in its access phase, so an idle slave also takes an access
+  // phase that it has not answered.
+  logic answered;
+
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_rst_n) begin
+      answered <= 1'b0;
+    end else if (ready_q && apb_psel && apb_penable) begin
+      answered <= 1'b1;
+    end else if (!apb_psel || !apb_penable) begin
+      answered <= 1'b0;
+    end
+  end
+
+  assign issue = (state == ST_IDLE && apb_psel && (!apb_penable || !answered)) ||
                  (state == ST_WAIT && core_rst_in_apb_n);
+
   assign done_edge = done_sync ^ done_seen;
   assign ack_edge = ack_sync ^ ack_seen;
   assign write_ok = apb_pwrite && !busy;

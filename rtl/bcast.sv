@@ -6,12 +6,11 @@ module bcast (
   input  logic         read_q,
   input  logic [511:0] coef_rdata,
   input  logic [511:0] sel_rdata,
-  input  logic [39:6]  raw_base,
   output logic         in_load,
   output logic [463:0] planes_west,
   output logic [463:0] planes_east,
   output logic [511:0] tile_sel,
-  output logic [39:6]  tile_base
+  output logic [24:0]  tile_offset
 );
 
   logic         cap_valid;
@@ -22,12 +21,16 @@ module bcast (
   logic         bc_gclk;
   logic [511:0] sel_order;
 
-  // two equal copies for the two halves of the columns: keep synthesis from joining them
-  (* keep *) logic [463:0] copy_west;
-  (* keep *) logic [463:0] copy_east;
+  // Two equal copies for the two halves of the columns. The broadcast registers
+  // hold inverted data, so that the capture flops drive them and they drive
+  // the tiles without inverters.
+  logic [463:0] copy_west_n;
+  logic [463:0] copy_east_n;
+  logic [511:0] tile_sel_n;
 
-  assign planes_west = copy_west;
-  assign planes_east = copy_east;
+  assign planes_west = ~copy_west_n;
+  assign planes_east = ~copy_east_n;
+  assign tile_sel = ~tile_sel_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,7 +68,7 @@ module bcast (
     end
   end
 
-  // broadcast, one plane copy for each half of the columns
+  // broadcast, one plane copy for each half of the columns; the raw offset is 20 lines a tile
   ddc_clock_gate u_cg_bcast (
     .clk(clk),
     .en(cap_valid && !hold_late),
@@ -74,10 +77,10 @@ module bcast (
   );
 
   always_ff @(posedge bc_gclk) begin
-    copy_west <= cap_planes;
-    copy_east <= cap_planes;
-    tile_sel <= sel_order;
-    tile_base <= raw_base + {10'd0, cap_index, 4'd0} + {12'd0, cap_index, 2'd0};
+    copy_west_n <= ~cap_planes;
+    copy_east_n <= ~cap_planes;
+    tile_sel_n <= ~sel_order;
+    tile_offset <= {1'b0, cap_index, 4'd0} + {3'd0, cap_index, 2'd0};
   end
 
 endmodule

@@ -67,27 +67,47 @@ module core_ctrl (
     end
   end
 
+  // The core's copy holds the configuration inverted, so that the apb registers
+  // drive it and it drives the core without inverters.
+  logic [39:6] meta_base_n;
+  logic [39:6] range_base_n;
+  logic [39:4] group_base_n;
+  logic [39:7] comp_base_n;
+  logic [39:6] raw_base_n;
+  logic [20:4] tile_count_n;
+  logic [35:0] clear_z0_n;
+  logic [7:0]  clear_stencil_n;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      meta_base <= '0;
-      range_base <= '0;
-      group_base <= '0;
-      comp_base <= '0;
-      raw_base <= '0;
-      tile_count <= '0;
-      clear_z0 <= '0;
-      clear_stencil <= '0;
+      meta_base_n <= '1;
+      range_base_n <= '1;
+      group_base_n <= '1;
+      comp_base_n <= '1;
+      raw_base_n <= '1;
+      tile_count_n <= '1;
+      clear_z0_n <= '1;
+      clear_stencil_n <= '1;
     end else if (take) begin
-      meta_base <= apb_meta_base;
-      range_base <= apb_range_base;
-      group_base <= apb_group_base;
-      comp_base <= apb_comp_base;
-      raw_base <= apb_raw_base;
-      tile_count <= apb_tile_count;
-      clear_z0 <= apb_clear_z0;
-      clear_stencil <= apb_clear_stencil;
+      meta_base_n <= ~apb_meta_base;
+      range_base_n <= ~apb_range_base;
+      group_base_n <= ~apb_group_base;
+      comp_base_n <= ~apb_comp_base;
+      raw_base_n <= ~apb_raw_base;
+      tile_count_n <= ~apb_tile_count;
+      clear_z0_n <= ~apb_clear_z0;
+      clear_stencil_n <= ~apb_clear_stencil;
     end
   end
+
+  assign meta_base = ~meta_base_n;
+  assign range_base = ~range_base_n;
+  assign group_base = ~group_base_n;
+  assign comp_base = ~comp_base_n;
+  assign raw_base = ~raw_base_n;
+  assign tile_count = ~tile_count_n;
+  assign clear_z0 = ~clear_z0_n;
+  assign clear_stencil = ~clear_stencil_n;
 
   // busy stays visible a few cycles after the done toggle so the apb side sees done first
   always_ff @(posedge clk) begin
@@ -134,10 +154,14 @@ module core_ctrl (
     end
   end
 
+  logic [83:0] snap_counts_n;
+
   always_ff @(posedge clk) begin
     if (snap_sync ^ snap_seen) begin
-      snap_counts <= counts;
+      snap_counts_n <= ~counts;
     end
   end
+
+  assign snap_counts = ~snap_counts_n;
 
 endmodule

@@ -29,7 +29,7 @@ module mem_read_if (
   localparam logic [1:0] TAG_RRANGE = 2'd3;
 
   // two-entry request buffer, head drives the port
-  logic [39:6] head_addr;
+  logic [39:6] head_addr_n;
   logic [39:6] tail_addr;
   logic [1:0]  req_count;
   logic        head_valid;
@@ -56,7 +56,7 @@ module mem_read_if (
 
   assign req_next = req_count + {1'b0, take} - {1'b0, issue};
   assign mem_req_valid = head_valid && port_on;
-  assign mem_req_addr = {head_addr, 6'd0};
+  assign mem_req_addr = {~head_addr_n, 6'd0};
   assign issue = mem_req_valid && mem_req_ready;
 
   always_ff @(posedge clk) begin
@@ -69,13 +69,14 @@ module mem_read_if (
     end
   end
 
+  // the head holds the address inverted, so the port comes straight from the flops
   always_ff @(posedge clk) begin
     if (req_count == 2'd0 || (req_count == 2'd1 && issue)) begin
       if (take) begin
-        head_addr <= take_addr;
+        head_addr_n <= ~take_addr;
       end
     end else if (issue) begin
-      head_addr <= tail_addr;
+      head_addr_n <= ~tail_addr;
     end
   end
 

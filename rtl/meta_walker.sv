@@ -33,20 +33,19 @@ module meta_walker (
   logic [1:0]  lead;
   logic [39:6] meta_addr;
   logic [39:7] comp_addr;
-  logic [31:0] kinds [2];
-  logic [1:0]  kinds_valid;
-  logic        ret_sel;
+  logic [31:0] kinds [3];
+  logic [2:0]  kinds_valid;
+  logic [1:0]  ret_sel;
+  logic [1:0]  cur_sel;
   logic        started;
   logic        lines_left;
   logic [3:0]  pos;
   logic        second;
-  logic [15:0] comp_left;
   logic [20:0] cnt_clear;
   logic [20:0] cnt_comp;
   logic [20:0] cnt_raw;
   logic [20:0] cnt_reserved;
 
-  logic        cur_sel;
   logic [31:0] cur_kinds;
   logic [1:0]  kind;
   logic [15:0] eval_mask;
@@ -60,7 +59,6 @@ module meta_walker (
   logic        sel_go;
   logic        step;
 
-  assign cur_sel = cur_line[0];
   assign cur_kinds = kinds[cur_sel];
   assign kind = cur_kinds[2*pos +: 2];
 
@@ -77,9 +75,8 @@ module meta_walker (
   assign line_ready = kinds_valid[cur_sel] && lines_left;
   assign line_begin = line_ready && !started && (eval_mask == 16'd0 || line_room);
 
-  // metadata request: the next line only after the last select line of this one
-  assign meta_go = req_free && req_line != line_total &&
-                   (lead == 2'd0 || (lead == 2'd1 && started && comp_left == 16'd0));
+  // metadata lines up to two ahead of the line being classified, before any plane line
+  assign meta_go = req_free && req_line != line_total && lead != 2'd3;
 
   always_comb begin
     coef_go = 1'b0;
@@ -89,8 +86,8 @@ module meta_walker (
       case (kind)
         KIND_CLEAR: step = queue_room;
         KIND_COMP: begin
-          coef_go = !second && queue_room && req_free;
-          sel_go = second && req_free;
+          coef_go = !second && queue_room && req_free && !meta_go;
+          sel_go = second && req_free && !meta_go;
           step = sel_go;
         end
         default: step = 1'b1;
@@ -133,12 +130,12 @@ module meta_walker (
       req_line <= '0;
       lead <= '0;
       kinds_valid <= '0;
-      ret_sel <= 1'b0;
+      ret_sel <= '0;
+      cur_sel <= '0;
       started <= 1'b0;
       lines_left <= 1'b0;
       pos <= '0;
       second <= 1'b0;
-      comp_left <= '0;
       error_seen <= 1'b0;
     end else if (pass_start) begin
       line_total <= tile_count;
@@ -147,11 +144,11 @@ module meta_walker (
       req_line <= '0;
       lead <= '0;
       kinds_valid <= '0;
-      ret_sel <= 1'b0;
+      ret_sel <= '0;
+      cur_sel <= '0;
       started <= 1'b0;
       pos <= '0;
       second <= 1'b0;
-      comp_left <= '0;
       error_seen <= 1'b0;
     end else begin
       if (meta_go) begin
@@ -163,25 +160,23 @@ module meta_walker (
         lead <= lead - 1'b1;
       end
       if (ret_meta) begin
-        ret_sel <= ~ret_sel;
+        ret_sel <= ret_sel == 2'd2 ? 2'd0 : ret_sel + 1'b1;
       end
-      for (int b = 0; b < 2; b++) begin
-        if (ret_meta && ret_sel == b[0]) begin
+      for (int b = 0; b < 3; b++) begin
+        if (ret_meta && ret_sel == 2'(b)) begin
           kinds_valid[b] <= 1'b1;
-        end else if (step && pos == 4'd15 && cur_sel == b[0]) begin
+        end else if (step && pos == 4'd15 && cur_sel == 2'(b)) begin
           kinds_valid[b] <= 1'b0;
         end
       end
       if (line_begin) begin
         started <= 1'b1;
-        comp_left <= comp_mask;
       end
       if (coef_go) begin
         second <= 1'b1;
       end
       if (sel_go) begin
         second <= 1'b0;
-        comp_left[pos] <= 1'b0;
       end
       if (step && kind == 2'd3) begin
         error_seen <= 1'b1;
@@ -189,6 +184,7 @@ module meta_walker (
       if (step) begin
         pos <= pos + 1'b1;
         if (pos == 4'd15) begin
+          cur_sel <= cur_sel == 2'd2 ? 2'd0 : cur_sel + 1'b1;
           cur_line <= cur_line + 1'b1;
           lines_left <= cur_line + 1'b1 != line_total;
           started <= 1'b0;
@@ -199,8 +195,8 @@ module meta_walker (
 
   // kind buffers hold only the two kind bits of each entry
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (ret_meta && ret_sel == b[0]) begin
+    for (int b = 0; b < 3; b++) begin
+      if (ret_meta && ret_sel == 2'(b)) begin
         for (int j = 0; j < 16; j++) begin
           kinds[b][2*j +: 2] <= ret_data[32*j +: 2];
         end

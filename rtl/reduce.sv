@@ -323,30 +323,47 @@ module reduce (
     end
   end
 
-  // re-reads of the metadata line and the level-0 range line
+  // Re-reads of the metadata line and the level-0 range line. The request
+  // follows the line by two cycles, so that both addresses are added from registers.
+  logic        req_start;
+  logic [39:6] req_meta_addr;
+  logic [39:6] req_range_addr;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      req_start <= 1'b0;
       req_valid <= 1'b0;
       req_busy <= 1'b0;
-    end else if (line_pop) begin
-      req_valid <= 1'b1;
-      req_busy <= 1'b1;
-    end else if (req_grant && req_range) begin
-      req_valid <= 1'b0;
-      req_busy <= 1'b0;
+    end else begin
+      req_start <= line_pop;
+      if (line_pop) begin
+        req_busy <= 1'b1;
+      end else if (req_grant && req_range) begin
+        req_busy <= 1'b0;
+      end
+      if (req_start) begin
+        req_valid <= 1'b1;
+      end else if (req_grant && req_range) begin
+        req_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (line_pop) begin
-      req_addr <= meta_base + {18'd0, line_head[15:0]};
       req_range <= 1'b0;
       req_line <= line_head[15:0];
     end else if (req_grant && !req_range) begin
-      req_addr <= range_base + {18'd0, req_line};
       req_range <= 1'b1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    req_meta_addr <= meta_base + {18'd0, req_line};
+    req_range_addr <= range_base + {18'd0, req_line};
+  end
+
+  assign req_addr = req_range ? req_range_addr : req_meta_addr;
 
   // tiles accepted on each raw port and not yet committed
   logic [5:0] accepted_north;
@@ -394,7 +411,7 @@ module reduce (
   logic [31:0] group_record [4];
   logic        meta_valid_q;
 
-  assign commit_begin = !committing && assigned[commit_ptr] && meta_present[commit_ptr] &&
+  assign commit_begin = !committing && !commit_settle && assigned[commit_ptr] && meta_present[commit_ptr] &&
                         range_present[commit_ptr] && !buf_pending[commit_ptr] &&
                         accepted_north >= {1'b0, buf_tiles[commit_ptr]} &&
                         accepted_south >= {1'b0, buf_tiles[commit_ptr]};
@@ -444,12 +461,24 @@ module reduce (
     end
   end
 
+  // The line addresses of the committing buffer are added two cycles after it
+  // changes, so no commit starts in the cycle after a commit ends.
+  logic [15:0] commit_line;
+  logic        commit_settle;
+
   always_ff @(posedge clk) begin
-    if (commit_begin) begin
-      commit_meta_line <= meta_base + {18'd0, buf_line[commit_ptr]};
-      commit_range_line <= range_base + {18'd0, buf_line[commit_ptr]};
-      commit_group_line <= group_base + {20'd0, buf_line[commit_ptr]};
+    if (!rst_n) begin
+      commit_settle <= 1'b0;
+    end else begin
+      commit_settle <= commit_end;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    commit_line <= buf_line[commit_ptr];
+    commit_meta_line <= meta_base + {18'd0, commit_line};
+    commit_range_line <= range_base + {18'd0, commit_line};
+    commit_group_line <= group_base + {20'd0, commit_line};
   end
 
   // 2x2 records gathered while the range words go by
@@ -498,24 +527,31 @@ module reduce (
     end
   end
 
+  // the port registers hold inverted values, so the ports come straight from the flops
+  logic [39:0] meta_addr_n;
+  logic [63:0] meta_data_n;
+
   always_ff @(posedge clk) begin
     if (go && needed) begin
       case (phase)
         PH_RANGE: begin
-          meta_addr <= {commit_range_line, index, 3'd0};
-          meta_data <= range_word;
+          meta_addr_n <= ~{commit_range_line, index, 3'd0};
+          meta_data_n <= ~range_word;
         end
         PH_GROUP: begin
-          meta_addr <= {commit_group_line, index[0], 3'd0};
-          meta_data <= {group_record[{index[0], 1'b1}], group_record[{index[0], 1'b0}]};
+          meta_addr_n <= ~{commit_group_line, index[0], 3'd0};
+          meta_data_n <= ~{group_record[{index[0], 1'b1}], group_record[{index[0], 1'b0}]};
         end
         default: begin
-          meta_addr <= {commit_meta_line, index, 3'd0};
-          meta_data <= meta_word;
+          meta_addr_n <= ~{commit_meta_line, index, 3'd0};
+          meta_data_n <= ~meta_word;
         end
       endcase
     end
   end
+
+  assign meta_addr = ~meta_addr_n;
+  assign meta_data = ~meta_data_n;
 
   assign idle = assigned == 2'd0 && line_count == 2'd0 && alloc_count == 5'd0 && !meta_valid_q;
 

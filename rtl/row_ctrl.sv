@@ -6,7 +6,8 @@ module row_ctrl #(
   input  logic        port_on,
   input  logic        hold_late,
   input  logic        in_load,
-  input  logic [39:6] tile_base,
+  input  logic [39:6] raw_base,
+  input  logic [24:0] tile_offset,
   input  logic        raw_ready,
   output logic        raw_valid,
   output logic [39:0] raw_addr,
@@ -25,7 +26,8 @@ module row_ctrl #(
   logic        nonempty;
   logic [1:0]  beat;
   logic [3:0]  soon;
-  logic [39:6] units;
+  logic [39:6] units_n;
+  logic [24:0] offset;
   logic        loaded;
   logic [39:6] base_head;
   logic [39:6] base_second;
@@ -68,7 +70,10 @@ module row_ctrl #(
     end
   end
 
-  // raw base of each tile between its load and its last beat
+  // raw base of each tile between its load and its last beat; a tile's offset is
+  // a multiple of four lines, so the south port's two lines set bit 1
+  assign offset = SOUTH ? tile_offset | 25'd2 : tile_offset;
+
   ddc_fifo #(
     .WIDTH(34),
     .DEPTH(4)
@@ -77,14 +82,15 @@ module row_ctrl #(
     .rst_n(rst_n),
     .scan_en(1'b0),
     .push(in_load && advance),
-    .push_data(SOUTH ? tile_base + 34'd2 : tile_base),
+    .push_data(raw_base + {9'd0, offset}),
     .pop(tile_done),
     .head(base_head),
     .second(base_second),
     .count(base_count)
   );
 
-  // beat address, 320 bytes a beat
+  // Beat address, 320 bytes a beat. The register holds it inverted, so that
+  // the port is driven straight from the flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded <= 1'b0;
@@ -97,14 +103,14 @@ module row_ctrl #(
 
   always_ff @(posedge clk) begin
     if (out_pop && beat != 2'd3) begin
-      units <= units + 34'd5;
+      units_n <= ~(~units_n + 34'd5);
     end else if (tile_done) begin
-      units <= base_second;
+      units_n <= ~base_second;
     end else if (!loaded) begin
-      units <= base_head;
+      units_n <= ~base_head;
     end
   end
 
-  assign raw_addr = {units, SOUTH ? 6'b100000 : 6'b000000};
+  assign raw_addr = {~units_n, SOUTH ? 6'b100000 : 6'b000000};
 
 endmodule

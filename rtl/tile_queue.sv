@@ -14,6 +14,7 @@ module tile_queue (
   input  logic          fill_push,
   input  logic [511:0]  fill_data,
   output logic          fill_ready,
+  input  logic          hold_set,
   input  logic          hold_early,
   input  logic          hold_late,
   output logic          read_go,
@@ -67,22 +68,32 @@ module tile_queue (
   logic [511:0] fb_head;
 
   // evaluation read, at most once every four advancing edges
-  logic spaced;
+  logic       reserve_q;
+  logic       cur_fresh;
+  logic [1:0] gap_next;
+  logic       filled_next;
+  logic       read_next;
+  (* keep *) logic [3:0] read_pair;
 
-  assign spaced = !read_q && (gap == 2'd3 || (gap == 2'd2 && !hold_late));
-  assign read_go = filled_count != 9'd0 && !hold_early && spaced;
+  // The read is decided a cycle ahead from the next values of the hold, the
+  // spacing and the filled count, and registered once for the logic and once
+  // for each pair of srams, so that their pins see only a register and a mux.
+  assign gap_next = read_q ? 2'd0 : (!hold_late && gap != 2'd3) ? gap + 1'b1 : gap;
+  assign filled_next = fill_done || (filled_count != 9'd0 && !(read_go && filled_count == 9'd1));
+  assign read_next = filled_next && !hold_set && !read_go &&
+                     (gap_next == 2'd3 || (gap_next == 2'd2 && !hold_early));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_go <= 1'b0;
+      read_pair <= '0;
       read_q <= 1'b0;
       gap <= 2'd3;
     end else begin
+      read_go <= read_next;
+      read_pair <= {4{read_next}};
       read_q <= read_go;
-      if (read_q) begin
-        gap <= 2'd0;
-      end else if (!hold_late && gap != 2'd3) begin
-        gap <= gap + 1'b1;
-      end
+      gap <= gap_next;
     end
   end
 
@@ -92,13 +103,22 @@ module tile_queue (
   logic coef_write;
   logic sel_write;
 
-  assign flat_ready = cur_valid && cur_is_clear && unfilled_count != 9'd0;
-  assign plane_ready = cur_valid && !cur_is_clear && fb_count != 2'd0;
+  assign flat_ready = cur_valid && !cur_fresh && cur_is_clear && unfilled_count != 9'd0;
+  assign plane_ready = cur_valid && !cur_fresh && !cur_is_clear && fb_count != 2'd0;
   assign fill_go = (flat_ready || plane_ready) && !read_go;
   assign fill_done = fill_go && (cur_is_clear || second);
   assign fb_pop = fill_go && !cur_is_clear;
   assign coef_write = fill_go && (cur_is_clear || !second);
   assign sel_write = fill_go && (cur_is_clear || second);
+
+  // A reservation counts from the next cycle, so room keeps one slot spare.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_q <= 1'b0;
+    end else begin
+      reserve_q <= reserve;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,7 +134,7 @@ module tile_queue (
       if (fill_done) begin
         fill_ptr <= fill_ptr + 1'b1;
       end
-      case ({reserve, read_go})
+      case ({reserve_q, read_go})
         2'b10: reserved_count <= reserved_count + 1'b1;
         2'b01: reserved_count <= reserved_count - 1'b1;
         default: reserved_count <= reserved_count;
@@ -124,7 +144,7 @@ module tile_queue (
         2'b01: filled_count <= filled_count - 1'b1;
         default: filled_count <= filled_count;
       endcase
-      case ({reserve, fill_done})
+      case ({reserve_q, fill_done})
         2'b10: unfilled_count <= unfilled_count + 1'b1;
         2'b01: unfilled_count <= unfilled_count - 1'b1;
         default: unfilled_count <= unfilled_count;
@@ -132,8 +152,8 @@ module tile_queue (
     end
   end
 
-  assign room = !reserved_count[8];
-  assign empty = reserved_count == 9'd0;
+  assign room = !reserved_count[8] && reserved_count != 9'd255;
+  assign empty = reserved_count == 9'd0 && !reserve_q;
 
   // line tracker gives the tile index of each fill
   ddc_fifo #(
@@ -154,14 +174,17 @@ module tile_queue (
   assign line_room = line_count != 2'd2;
   assign left_next = cur_left & ~(16'd1 << cur_pos);
   assign pos_next = lowest(left_next);
-  assign pos_load = lowest(line_head[31:16]);
+  assign pos_load = lowest(cur_left);
   assign line_pop = line_count != 2'd0 && (!cur_valid || (fill_done && left_next == 16'd0));
 
+  // a new line takes one cycle to find its first tile
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_valid <= 1'b0;
+      cur_fresh <= 1'b0;
       second <= 1'b0;
     end else begin
+      cur_fresh <= line_pop;
       if (line_pop) begin
         cur_valid <= 1'b1;
       end else if (fill_done && left_next == 16'd0) begin
@@ -178,8 +201,9 @@ module tile_queue (
       cur_line <= line_head[15:0];
       cur_left <= line_head[31:16];
       cur_clear <= line_head[47:32];
+    end else if (cur_fresh) begin
       cur_pos <= pos_load;
-      cur_is_clear <= line_head[6'd32 + {2'd0, pos_load}];
+      cur_is_clear <= cur_clear[pos_load];
     end else if (fill_done) begin
       cur_left <= left_next;
       cur_pos <= pos_next;
@@ -230,12 +254,16 @@ module tile_queue (
 
   // sram ports: a read of all eight wins over a fill
   logic [19:0]  tile_index;
-  logic [7:0]   addr;
+  logic [7:0]   addr [4];
   logic [127:0] coef_wdata [4];
   logic [127:0] sel_wdata [4];
 
   assign tile_index = {cur_line, cur_pos};
-  assign addr = read_go ? rd_ptr : fill_ptr;
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      addr[k] = read_pair[k] ? rd_ptr : fill_ptr;
+    end
+  end
 
   // the tile index travels in bits 127:116 of planes 0 and 1
   always_comb begin
@@ -251,80 +279,80 @@ module tile_queue (
     coef_wdata[1][123:116] = tile_index[19:12];
   end
 
-  logic coef_ce;
-  logic sel_ce;
+  logic [3:0] coef_ce;
+  logic [3:0] sel_ce;
 
-  assign coef_ce = read_go || coef_write;
-  assign sel_ce = read_go || sel_write;
+  assign coef_ce = read_pair | {4{coef_write}};
+  assign sel_ce = read_pair | {4{sel_write}};
 
   ddc_sram u_sram_c0 (
     .clk(clk),
-    .ce(coef_ce),
+    .ce(coef_ce[0]),
     .we(coef_write),
-    .addr(addr),
+    .addr(addr[0]),
     .wdata(coef_wdata[0]),
     .rdata(coef_rdata[127:0])
   );
 
   ddc_sram u_sram_c1 (
     .clk(clk),
-    .ce(coef_ce),
+    .ce(coef_ce[1]),
     .we(coef_write),
-    .addr(addr),
+    .addr(addr[1]),
     .wdata(coef_wdata[1]),
     .rdata(coef_rdata[255:128])
   );
 
   ddc_sram u_sram_c2 (
     .clk(clk),
-    .ce(coef_ce),
+    .ce(coef_ce[2]),
     .we(coef_write),
-    .addr(addr),
+    .addr(addr[2]),
     .wdata(coef_wdata[2]),
     .rdata(coef_rdata[383:256])
   );
 
   ddc_sram u_sram_c3 (
     .clk(clk),
-    .ce(coef_ce),
+    .ce(coef_ce[3]),
     .we(coef_write),
-    .addr(addr),
+    .addr(addr[3]),
     .wdata(coef_wdata[3]),
     .rdata(coef_rdata[511:384])
   );
 
   ddc_sram u_sram_s0 (
     .clk(clk),
-    .ce(sel_ce),
+    .ce(sel_ce[0]),
     .we(sel_write),
-    .addr(addr),
+    .addr(addr[0]),
     .wdata(sel_wdata[0]),
     .rdata(sel_rdata[127:0])
   );
 
   ddc_sram u_sram_s1 (
     .clk(clk),
-    .ce(sel_ce),
+    .ce(sel_ce[1]),
     .we(sel_write),
-    .addr(addr),
+    .addr(addr[1]),
     .wdata(sel_wdata[1]),
     .rdata(sel_rdata[255:128])
   );
 
   ddc_sram u_sram_s2 (
     .clk(clk),
-    .ce(sel_ce),
+    .ce(sel_ce[2]),
     .we(sel_write),
-    .addr(addr),
+    .addr(addr[2]),
     .wdata(sel_wdata[2]),
     .rdata(sel_rdata[383:256])
   );
 
   ddc_sram u_sram_s3 (
     .clk(clk),
-    .ce(sel_ce),
+    .ce(sel_ce[3]),
     .we(sel_write),
-    .addr(addr),
+    .addr(addr[3]),
     .wdata(sel_wdata[3]),
     .rdata(sel_rdata[511:384])
   );

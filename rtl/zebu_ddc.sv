@@ -244,6 +244,7 @@ module zebu_ddc (
   );
 
   // queue and broadcast
+  logic         hold_set;
   logic         hold_early;
   logic         hold_late;
   logic         read_go;
@@ -255,7 +256,7 @@ module zebu_ddc (
   logic [463:0] planes_west;
   logic [463:0] planes_east;
   logic [511:0] tile_sel;
-  logic [39:6]  tile_base;
+  logic [24:0]  tile_offset;
 
   tile_queue u_queue (
     .clk(clk),
@@ -273,6 +274,7 @@ module zebu_ddc (
     .fill_push(ret_plane),
     .fill_data(mem_rsp_data),
     .fill_ready(fill_ready),
+    .hold_set(hold_set),
     .hold_early(hold_early),
     .hold_late(hold_late),
     .read_go(read_go),
@@ -290,12 +292,11 @@ module zebu_ddc (
     .read_q(read_q),
     .coef_rdata(coef_rdata),
     .sel_rdata(sel_rdata),
-    .raw_base(raw_base),
     .in_load(in_load),
     .planes_west(planes_west),
     .planes_east(planes_east),
     .tile_sel(tile_sel),
-    .tile_base(tile_base)
+    .tile_offset(tile_offset)
   );
 
   // evaluation tiles
@@ -624,7 +625,8 @@ module zebu_ddc (
     .port_on(port_on),
     .hold_late(hold_late),
     .in_load(in_load),
-    .tile_base(tile_base),
+    .raw_base(raw_base),
+    .tile_offset(tile_offset),
     .raw_ready(raw_n_ready),
     .raw_valid(raw_n_valid),
     .raw_addr(raw_n_addr),
@@ -642,7 +644,8 @@ module zebu_ddc (
     .port_on(port_on),
     .hold_late(hold_late),
     .in_load(in_load),
-    .tile_base(tile_base),
+    .raw_base(raw_base),
+    .tile_offset(tile_offset),
     .raw_ready(raw_s_ready),
     .raw_valid(raw_s_valid),
     .raw_addr(raw_s_addr),
@@ -691,12 +694,14 @@ module zebu_ddc (
   assign pass_idle = walk_done && mem_idle && queue_empty && reduce_idle;
 
   // hold: the queue sees it one cycle before the later stages and the tiles
+  assign hold_set = row_n_over || row_s_over || rec_full;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       hold_early <= 1'b0;
       hold_late <= 1'b0;
     end else begin
-      hold_early <= row_n_over || row_s_over || rec_full;
+      hold_early <= hold_set;
       hold_late <= hold_early;
     end
   end
@@ -711,7 +716,9 @@ module zebu_ddc (
   // scan chains are stitched after placement
   assign scan_out = '0;
 
+`ifndef SYNTHESIS
   // first north beat within 13 cycles of its queue read while hold stays low
+  logic        checks_on;
   logic [12:0] read_seen;
   logic [12:0] read_calm;
   logic [7:0]  reads_total;
@@ -725,6 +732,14 @@ module zebu_ddc (
     end
   end
 
+  // The checks start one cycle after reset, once the pipeline has been cleared,
+  // and not before the first edge, at which the core reset may not yet be seen.
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    checks_on <= core_rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       read_seen <= '0;
@@ -736,7 +751,7 @@ module zebu_ddc (
       read_calm <= {read_calm[11:0] & {12{!hold_late}}, read_go};
       reads_total <= reads_total + {7'd0, read_go};
       beats_total <= beats_total + {7'd0, first_push};
-      if (read_calm[12] && !hold_late) begin
+      if (checks_on && read_calm[12] && !hold_late) begin
         assert (beats_total + {7'd0, first_push} == reads_before)
           else $error("first north beat later than 13 cycles after its queue read");
       end
@@ -745,10 +760,11 @@ module zebu_ddc (
 
   // all sixteen tiles finish a depth tile in the same cycle
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (checks_on && core_rst_n) begin
       assert (range_valid == 16'd0 || range_valid == 16'hFFFF)
         else $error("evaluation tiles out of step");
     end
   end
+`endif
 
 endmodule
