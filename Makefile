@@ -147,3 +147,28 @@ $(TILE_VIEWS)/ddc_tile_fast.lib: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_f
 .PHONY: tile-floorplan-check
 tile-floorplan-check: $(TILE_BUILD)/ddc_tile_placed.def
 	python3 checks/floorplan.py --level tile --def $< --config $(TILE_CONFIG) > $(TILE_BUILD)/floorplan_check.txt; s=$$?; cat $(TILE_BUILD)/floorplan_check.txt; exit $$s
+
+# placed database checks: legal placement and macros, supplies, constrained endpoints
+.PHONY: tile-place-checks tile-place-checks-bad
+tile-place-checks: $(TILE_RESULTS)/3_place.odb flow/common/place_checks.tcl $(TILE_SDC)
+	SIGNOFF_MODE=func ODB=$< SDC=$(TILE_SDC) FLOW_HOME=$(FLOW_HOME) \
+	$(call layout_script,flow/common/place_checks.tcl,$(TILE_BUILD)/place_checks.log)
+	tail -1 $(TILE_BUILD)/place_checks.log
+
+# the same checks, seen to fail on damaged copies
+tile-place-checks-bad: $(TILE_RESULTS)/3_place.odb flow/common/place_checks.tcl flow/common/place_corrupt.tcl
+	mkdir -p $(TILE_BUILD)/place_bad
+	grep -v '^create_clock' $(TILE_SDC) > $(TILE_BUILD)/place_bad/no_clock.sdc
+	for kind in supply placement; do \
+	  KIND=$$kind ODB=$< BAD_ODB=$(TILE_BUILD)/place_bad/$$kind.odb \
+	  $(call layout_script,flow/common/place_corrupt.tcl,$(TILE_BUILD)/place_bad/$$kind.corrupt.log); \
+	  if SIGNOFF_MODE=func ODB=$(TILE_BUILD)/place_bad/$$kind.odb SDC=$(TILE_SDC) FLOW_HOME=$(FLOW_HOME) \
+	    $(LAYOUT) -exit -no_init -threads $(THREADS) flow/common/place_checks.tcl > $(TILE_BUILD)/place_bad/$$kind.log 2>&1; \
+	  then echo "place checks missed $$kind"; exit 1; fi; \
+	  grep FAIL $(TILE_BUILD)/place_bad/$$kind.log | head -2; \
+	done
+	if SIGNOFF_MODE=func ODB=$< SDC=$(TILE_BUILD)/place_bad/no_clock.sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT) -exit -no_init -threads $(THREADS) flow/common/place_checks.tcl > $(TILE_BUILD)/place_bad/endpoint.log 2>&1; \
+	then echo "place checks missed an unconstrained endpoint"; exit 1; fi
+	grep FAIL $(TILE_BUILD)/place_bad/endpoint.log | head -2
+	@echo "place checks: every damaged copy was caught"
