@@ -32,6 +32,7 @@
       "+test=resetmin +case=small +verilator+rand+reset+2 +verilator+seed+7",
       "+test=random +case=mixed +seed=3",
       "+test=plain +case=corners",
+      "+test=farline +case=mixed",
       "+test=apbrules +case=mixed"
     ]
   },

@@ -22,7 +22,9 @@ Testbench
        of the pass in progress, and the error count
    * - ``ddc_tb_memory``
      - read port: request ready at a set percentage, in-order returns after a
-       fixed latency, a random latency of 1 to 100 cycles, or in bursts
+       fixed latency, a random latency of 1 to 100 cycles, or in bursts. Lines
+       below the case's metadata base read as raw entries when a run asks for
+       lead lines
    * - ``ddc_tb_raw_sink``
      - one instance for each raw-write port, ready at a set percentage or
        stalled by the test
@@ -54,7 +56,8 @@ The following is checked in every run:
   every evaluated tile of that line was taken on both raw ports;
 - every valid holds with its payload until taken, and no request or write
   appears without a START;
-- the valid and ready outputs of a domain are 0 in reset;
+- the valid and ready outputs of a domain are 0 in reset, already 1 ps after
+  its reset is asserted and before the next clock edge;
 - ``pass_out`` equals ``pass_in`` two ``clk`` cycles earlier, with new random
   data on ``pass_in`` every cycle;
 - at the end of a pass ``BUSY`` falls only once every planned transfer was
@@ -108,7 +111,8 @@ minimum, unless the table says otherwise.
        it, a 37 ns reset during the commits followed by STATUS and counter
        reads, ``START`` written while ``rst_n`` is low, and an idle reset that
        keeps the APB registers. Each cut pass is run again to the full
-       expected memory state
+       expected memory state, and at least one reset must fall while a valid
+       or ready output is 1
      - R6
    * - ``+test=apbreset +case=mixed``
      - APB reset in mid-traffic (10 ns and 23 ns), with ``BUSY`` at 1 until the
@@ -127,8 +131,20 @@ minimum, unless the table says otherwise.
        then a pass over half the tiles with returns in bursts of 8
      - all
    * - ``+test=plain +case=corners``
-     - the arithmetic corners with ready ports, then with random readiness
+     - the arithmetic corners with ready ports, then with random readiness.
+       Every lane of every evaluation tile meets an exact tie with an even
+       and an odd last fraction bit at each leading-one position from 25 to
+       39, and a round bit with only the highest sticky bit set at each
+       position from 26 to 39. The depth tile's maximum and minimum sit one
+       step above and below the other samples, at each of the 256 samples in
+       turn. Raw tiles beside evaluated ones hold level-0 records that differ
+       across a carry into each bit, so that each compare of the 2x2 merge
+       decides the result
      - arithmetic
+   * - ``+test=farline +case=mixed``
+     - the case behind 2,048 raw metadata lines, with every base lowered by
+       the lead, so that its lines commit with line index 2,048 to 2,055
+     - all
    * - ``+test=apbrules +case=mixed``
      - ID, unmapped addresses, read-back masks, ``CTRL`` written with bit 0 at
        0, configuration writes and ``START`` refused while ``BUSY``, counters
@@ -155,3 +171,18 @@ Figures
    * - ``pass_latency_cycles``
      - cycles from the edge after which a marked value is driven on
        ``pass_in`` to the edge after which it appears on ``pass_out``
+
+Mutants
+-------
+
+The sign-off mutant check catches 28 of the 30 drawn mutants of the top and 20
+of the 20 in control logic. Two survive, and no test that keeps to the
+interface can catch them:
+
+- the capture stage's valid losing its reset (``bcast``): the queue's read
+  flag and the hold are cleared at the first edge of a reset, so the capture
+  valid is 0 from the second edge on, and a reset lasts at least 10 ns
+  (eleven ``clk`` edges);
+- one bit of the APB read data register inverted after the access has
+  completed: ``apb_prdata`` is defined only while ``apb_pready`` is 1, and the
+  mutant changes it only while ``apb_pready`` is 0.

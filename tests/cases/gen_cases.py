@@ -224,6 +224,173 @@ def position_samples(sources, row, col):
                 yield planes[selects[model.sample_index(col, 2 * k + row, s)]], col, 2 * k + row, s
 
 
+# rounding at every tile position and lane
+
+def rounding_class(v):
+    """("tie", p, lsb) for an exact tie, ("top", p) for a set round bit with the top sticky bit alone."""
+    if not 0 < v < model.ONE:
+        return None
+    p = v.bit_length() - 1
+    if p < 25:
+        return None
+    round_bit = (v >> (p - 24)) & 1
+    lsb = (v >> (p - 23)) & 1
+    sticky = v & ((1 << (p - 24)) - 1)
+    if not round_bit:
+        return None
+    if sticky == 0:
+        return ("tie", p, lsb)
+    if lsb == 0 and sticky == 1 << (p - 25):
+        return ("top", p)
+    return None
+
+
+ROUNDING_WANTED = ({("tie", p, lsb) for p in range(25, 40) for lsb in (0, 1)}
+                   | {("top", p) for p in range(26, 40)})
+LANE_POSITIONS = [(row, col, s) for row in range(2) for col in range(8) for s in range(4)]
+
+
+def rounding_value(rng, cls):
+    """An exact depth of the class, with the leading one well inside its binade."""
+    p = cls[1]
+    mantissa = rng.randrange((1 << 23) + (1 << 21), (1 << 24) - (1 << 21)) & ~1
+    if cls[0] == "tie":
+        return ((mantissa | cls[2]) << (p - 23)) | (1 << (p - 24))
+    return (mantissa << (p - 23)) | (1 << (p - 24)) | (1 << (p - 25))
+
+
+def rounding_candidates(rng):
+    """Flat planes where v is a multiple of 16, else small gradients solved for one lane."""
+    candidates = []
+    for cls in sorted(ROUNDING_WANTED):
+        for s in range(4):
+            target = rounding_value(rng, cls)
+            if target % 16 == 0:
+                candidates.append(model.Plane(target // 16, 0, 0, rng.randrange(256)))
+                break
+            ox, oy = model.SAMPLE_OFFSETS[s]
+            found = 0
+            for dzdx in range(-16, 17):
+                for dzdy in range(-16, 17):
+                    rest = target - ox * dzdx - oy * dzdy
+                    if rest % 16 or found >= 2:
+                        continue
+                    plane = model.Plane(rest // 16, dzdx, dzdy, rng.randrange(256))
+                    hits = all(rounding_class(model.exact_depth(plane, *model.sample_position(x, y, s))) == cls
+                               for x in range(8) for y in range(8))
+                    if hits:
+                        candidates.append(plane)
+                        found += 1
+            assert found, (cls, s)
+    return candidates
+
+
+def rounding_tiles(rng):
+    """Depth tiles whose plane k serves beat k, chosen until every lane of every tile position meets every class."""
+    candidates = rounding_candidates(rng)
+    classes = []
+    for plane in candidates:
+        per_beat = []
+        for k in range(4):
+            hits = set()
+            for row, col, s in LANE_POSITIONS:
+                sx, sy = model.sample_position(col, 2 * k + row, s)
+                cls = rounding_class(model.exact_depth(plane, sx, sy))
+                if cls in ROUNDING_WANTED:
+                    hits.add((row, col, s, cls))
+            per_beat.append(hits)
+        classes.append(per_beat)
+
+    missing = {(row, col, s, cls) for row, col, s in LANE_POSITIONS for cls in ROUNDING_WANTED}
+    tiles = []
+    while missing:
+        planes = []
+        before = len(missing)
+        for k in range(4):
+            best = max(range(len(candidates)), key=lambda c: (len(classes[c][k] & missing), -c))
+            planes.append(candidates[best])
+            missing -= classes[best][k]
+        assert len(missing) < before, sorted(missing)[:8]
+        selects = [0] * model.SAMPLES_PER_TILE
+        for y in range(8):
+            for x in range(8):
+                for s in range(4):
+                    selects[model.sample_index(x, y, s)] = y // 2
+        tiles.append((planes, selects))
+    return tiles
+
+
+# extremes of the partial ranges
+
+def fp32_depth(code):
+    """Exact depth v of a normal FP32 code of at least 2^-13, so that v is a multiple of 16."""
+    exponent = code >> 23
+    assert 114 <= exponent <= 126
+    return ((1 << 23) | (code & 0x7FFFFF)) << (exponent - 110)
+
+
+def extreme_tiles(rng):
+    """256 depth tiles: the maximum at sample n of tile n and the minimum elsewhere, one step from the rest."""
+    tiles = []
+    for n_max in range(model.SAMPLES_PER_TILE):
+        n_min = (97 * n_max + 61) % model.SAMPLES_PER_TILE
+        base = (rng.randrange(114, 126) << 23) | (rng.randrange(1, 0x7F) << 16) | rng.randrange(1, 1 << 16)
+        codes = [base, base + 0x10000, base - 0x10000, base & ~0xFFFF]
+        planes = [model.Plane(fp32_depth(code) // 16, 0, 0, rng.randrange(256)) for code in codes]
+        selects = [rng.choice((0, 3)) for _ in range(model.SAMPLES_PER_TILE)]
+        selects[n_max] = 1
+        selects[n_min] = 2
+        values = [value & MASK32 for value in model.evaluate_tile(planes, selects)]
+        high = [model.max16(value) for value in values]
+        low = [model.min16(value) for value in values]
+        assert high.count(max(high)) == 1 and high.index(max(high)) == n_max
+        assert low.count(min(low)) == 1 and low.index(min(low)) == n_min
+        tiles.append((planes, selects))
+    return tiles
+
+
+# merges of range records
+
+def carry_pair(high, bit):
+    """Two neighbouring values on either side of a carry into the bit."""
+    below = high | ((1 << bit) - 1)
+    return below, below + 1
+
+
+def merge_test_groups(rng):
+    """Level-0 records of four raw tiles a group, {max16, min16} each.
+
+    The records of the two tiles of a pair, and the merged records of the two
+    pairs, are neighbours across a carry into one bit, so that a compare that
+    misreads the bit picks the wrong one. In half the groups the first operand
+    is the smaller. Minima stay at or below 0x2000 and maxima at or above
+    0x1FFF, so every record is ordered.
+    """
+    groups = []
+    for n in range(28):
+        bit = n // 2
+        first_low = n % 2 == 0
+
+        step = 1 << (bit + 1)
+        high = rng.randrange(0, 0x2000 - step + 1, step) if bit < 13 else 0
+        small, large = carry_pair(high, bit)
+        test = (small, large) if first_low else (large, small)
+        mins = [large, large] + list(test) if first_low else list(test) + [large, large]
+
+        max_bit = 13 - bit
+        step = 1 << (max_bit + 1)
+        high = rng.randrange(0x2000, 0x3F80 - (1 << max_bit) + 1, step) if max_bit < 13 else 0
+        small_max, large_max = carry_pair(high, max_bit)
+        test = (small_max, large_max) if first_low else (large_max, small_max)
+        maxes = list(test) + [small_max, small_max] if first_low else [small_max, small_max] + list(test)
+
+        records = [(top << 16) | bottom for top, bottom in zip(maxes, mins)]
+        assert all(bottom <= top for top, bottom in zip(maxes, mins))
+        assert model.merge_records(records) == (large_max << 16) | small
+        groups.append(records)
+    return groups
+
+
 # cases
 
 def make_config(tile_count, bases, clear_z0, clear_hi):
@@ -334,9 +501,46 @@ def corners_case(rng):
         set_tile(image, tile, model.KIND_COMPRESSED, rng, compressed_lines(planes, selects, unused))
     for tile in cleared_tiles:
         set_tile(image, tile, model.KIND_CLEARED, rng)
-    # a cleared depth of 16 (2^36 - 1) rounds up to 1.0
-    bases = (0x0000000000, 0x0000001000, 0x0000002000, 0x0000010000, 0xFFFFFF0000)
+
+    # rounding at every lane, range extremes at every sample, then the merge lines
+    extra = rounding_tiles(rng)
+    while len(extra) % 16:
+        extra.append(([steep_plane(rng) for _ in range(4)], random_selects(rng)))
+    extra += extreme_tiles(rng)
+    first = count
+    count += len(extra) + 16 * MERGE_LINES
+    more = empty_image(rng, count - first)
+    for key in image:
+        image[key] += more[key]
+    for tile, (planes, selects) in enumerate(extra, first):
+        unused = tuple(rng.randrange(1 << 12) for _ in range(4))
+        set_tile(image, tile, model.KIND_COMPRESSED, rng, compressed_lines(planes, selects, unused))
+    fill_merge_lines(rng, image, first + len(extra))
+
+    # a cleared depth of 16 (2^36 - 1) rounds up to 1.0; the raw surface ends at the top of the address space
+    bases = (0x0000000000, 0x0000001000, 0x0000002000, 0x0000010000, (1 << 40) - model.RAW_TILE_BYTES * count)
     return make_config(count, bases, 0xFFFFFFFF, 0x0000FF0F), image
+
+
+MERGE_LINES = 14
+
+
+def fill_merge_lines(rng, image, first):
+    """Groups of raw tiles with crafted records, each beside a group with one evaluated tile so that its word is written."""
+    groups = merge_test_groups(rng)
+    assert len(groups) == 2 * MERGE_LINES
+    for line, pair in enumerate(zip(groups[0::2], groups[1::2])):
+        for half, records in enumerate(pair):
+            base = first + 16 * line + 8 * half
+            evaluated = base + rng.randrange(4)
+            for tile in range(base, base + 8):
+                set_tile(image, tile, model.KIND_RAW, rng)
+            if line % 2:
+                set_tile(image, evaluated, model.KIND_CLEARED, rng)
+            else:
+                planes = [realistic_plane(rng) for _ in range(4)]
+                set_tile(image, evaluated, model.KIND_COMPRESSED, rng, compressed_lines(planes, random_selects(rng)))
+            image["range"][base + 4:base + 8] = records
 
 
 def small_case(rng):
