@@ -1,0 +1,40 @@
+# gatesyn tools/synth_top.tcl SDC NETLIST REPORTS THREADS TILE_LIB SOURCES..
+lassign $argv sdc netlist reports threads tile_lib
+set sources [lrange $argv 5 end]
+file mkdir [file dirname $netlist] $reports
+
+# slow corner libraries, then the macros' views
+set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libs {}
+foreach group {INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz
+               AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz
+               SEQ_RVT_SS_nldm_220123.lib} {
+  lappend libs $lib_dir/asap7sc7p5t_$group
+}
+lappend libs $tile_lib $lib_dir/fakeram_256x128.lib
+read_liberty $libs
+read_lef $env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+read_lef $env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+set_thread_count $threads
+
+# cells as at the tile, but for the reset synchronizers' flops with clear
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
+set_port_buffer BUFx2_ASAP7_75t_R
+
+# registers as in the RTL, for the equivalence and structure checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# the tile is built by its own flow and enters as its Liberty view
+read_rtl -top zebu_ddc -ignore_assertions -blackbox ddc_tile {*}$sources
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -effort high -stages $reports/stages
+write_netlist $netlist
+report_results
+report_cell_usage
+report_checks -path_count 5 > $reports/paths.txt
+report_results > $reports/results.txt
+report_cell_usage > $reports/cells.txt
