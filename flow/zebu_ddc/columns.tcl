@@ -1,0 +1,119 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+# Stage 1 of the pass-through bus stands in the west strip and stage 2 in the
+# east strip, each bit in the row nearest its port, in columns that fill
+# outwards from the core's edge. They are fixed before global placement, which
+# would else pull them towards the middle of the die.
+
+# the register behind a port, past the inverter that a flop with only QN needs
+proc port_register {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isCore]} continue
+      if {[[$inst getMaster] isSequential]} {
+        return $inst
+      }
+      foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+          set next [$other getNet]
+        }
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  error "no register on port $port_name"
+}
+
+proc port_y {port_name} {
+  set box [[[ord::get_db_block] findBTerm $port_name] getBBox]
+  return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# rows of one strip with what already stands in them, in microns from the west
+proc strip_rows {strip_lx strip_ux} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set lx [expr {max([microns [$box xMin]], $strip_lx)}]
+    set ux [expr {min([microns [$box xMax]], $strip_ux)}]
+    if {$ux - $lx < 2.0} continue
+    dict set rows [microns [$box yMin]] [list $lx $ux [$row getOrient] {}]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set y [microns [$box yMin]]
+    if {![dict exists $rows $y]} continue
+    lassign [dict get $rows $y] lx ux orient taken
+    lappend taken [list [microns [$box xMin]] [microns [$box xMax]]]
+    dict set rows $y [list $lx $ux $orient $taken]
+  }
+  return $rows
+}
+
+# first free place of the given width in a row, counted from its west or east end
+proc free_place {row width from_east site_width} {
+  lassign $row lx ux orient taken
+  set step $site_width
+  set count [expr {int(floor(($ux - $lx - $width) / $step))}]
+  for {set slot 0} {$slot <= $count} {incr slot} {
+    if {$from_east} {
+      set x [expr {$ux - $width - $slot * $step}]
+    } else {
+      set x [expr {$lx + $slot * $step}]
+    }
+    set clear 1
+    foreach span $taken {
+      if {$x < [lindex $span 1] + 0.108 && $x + $width > [lindex $span 0] - 0.108} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $x
+    }
+  }
+  return ""
+}
+
+proc place_column {rows port_names from_east site_width row_height} {
+  set row_ys [lsort -real [dict keys $rows]]
+  foreach port_name $port_names {
+    set inst [port_register $port_name]
+    set width [microns [[$inst getMaster] getWidth]]
+    set wanted [port_y $port_name]
+    set by_distance [lsort -real -index 0 [lmap y $row_ys {list [expr {abs($y + $row_height / 2 - $wanted)}] $y}]]
+    set placed 0
+    foreach candidate $by_distance {
+      set y [lindex $candidate 1]
+      set x [free_place [dict get $rows $y] $width $from_east $site_width]
+      if {$x eq ""} continue
+      lassign [dict get $rows $y] lx ux orient taken
+      lappend taken [list $x [expr {$x + $width}]]
+      dict set rows $y [list $lx $ux $orient $taken]
+      $inst setOrient $orient
+      $inst setLocation [expr {round($x * [[ord::get_db_block] getDbUnitsPerMicron])}] \
+        [expr {round($y * [[ord::get_db_block] getDbUnitsPerMicron])}]
+      $inst setPlacementStatus FIRM
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      error "no room for the register of $port_name"
+    }
+  }
+}
+
+set pass_inputs {}
+set pass_outputs {}
+for {set bit 0} {$bit < 1200} {incr bit} {
+  lappend pass_inputs "pass_in\[$bit\]"
+  lappend pass_outputs "pass_out\[$bit\]"
+}
+
+place_column [strip_rows $core_lx [expr {$core_lx + $west_strip}]] $pass_inputs 0 $site_width $row_height
+place_column [strip_rows [expr {$core_ux - $east_strip}] $core_ux] $pass_outputs 1 $site_width $row_height

@@ -1,0 +1,44 @@
+export DESIGN_NAME = zebu_ddc
+export DESIGN_NICKNAME = zebu_ddc
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = constraints/zebu_ddc.sdc
+
+# libraries; the SRAMs have a typical view only, which serves both corners
+export CORNER = WC
+export CORNERS = slow fast
+TILE_VIEWS ?= build/ddc_tile/views
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/ddc_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/ddc_tile_slow.lib $(SRAM_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/ddc_tile_slow.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/ddc_tile_fast.lib $(SRAM_LIB)
+
+# floorplan
+include build/zebu_ddc/outline.mk
+export FOOTPRINT_TCL = flow/zebu_ddc/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/zebu_ddc/macros.tcl
+# rows reach into the 4 um gaps between tiles, which then hold repeaters for
+# the buses that cross the tile rows
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/zebu_ddc/pdn.tcl
+export POST_PDN_TCL = flow/zebu_ddc/columns.tcl
+
+# placement
+export LAYER_PARASITICS_FILE = flow/zebu_ddc/parasitics.tcl
+export PLACE_DENSITY = 0.55
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/zebu_ddc/post_cts.tcl
+export TOP_SDC = $(SDC_FILE)
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = flow/zebu_ddc/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# the first global route is read as the placement left it
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -1,0 +1,23 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $::env(TILE_VIEWS)/ddc_tile.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(DEF)
+
+# cells and macros without wires
+set bare {}
+foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground} {
+  lappend bare -display_option [list $control false]
+}
+save_image -resolution 0.2 {*}$bare $::env(PLACED)
+
+# wire density estimated from the pins alone, which shows the macros as full
+save_image -resolution 0.2 {*}$bare -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $::env(ESTIMATE)
+
+# congestion of a global route of the same placement, by the open router; its
+# rip-up rounds are cut short, since the map only shows where demand gathers
+source $platform/openRoad/make_tracks.tcl
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(CONGESTION_REPORT)
+save_image -resolution 0.2 {*}$bare -display_option {{Heat Maps/Routing Congestion} true} $::env(CONGESTION)

@@ -1,0 +1,7 @@
+# Port budgets count from the registers' mean clock arrival, which exists only
+# once the tree is built: read the constraints again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

@@ -1,0 +1,98 @@
+ifndef LAYOUT
+include tools/flow.mk
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+endif
+include tools/top.mk
+
+TOP_RTL = $(sort $(wildcard rtl/*.sv))
+TOP_SDC = constraints/zebu_ddc.sdc
+TOP_BUILD = build/zebu_ddc
+TOP_NETLIST = $(TOP_BUILD)/synth/zebu_ddc.v
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/zebu_ddc/base
+TOP_CONFIG = flow/zebu_ddc/config.mk
+TOP_UTILIZATION = 0.52
+TOP_MARGIN_UM = 1.08
+TILE_VIEWS ?= build/ddc_tile/views
+TILE_UTILIZATION ?= 0.58
+TILE_DEF ?= build/ddc_tile/results/asap7/ddc_tile/base/6_final.def
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) NUM_CORES=$(THREADS) \
+  TILE_VIEWS=$(TILE_VIEWS) $(FLOW_TOOLS) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+TOP_SCRIPTS = flow/zebu_ddc/channels.tcl flow/zebu_ddc/geometry.tcl flow/zebu_ddc/pins.tcl \
+  flow/zebu_ddc/macros.tcl flow/zebu_ddc/pdn.tcl flow/zebu_ddc/columns.tcl flow/zebu_ddc/parasitics.tcl \
+  flow/zebu_ddc/post_cts.tcl flow/zebu_ddc/fastroute.tcl
+
+.PHONY: top-synth top-floorplan top-place top-grt top-pictures top-cuts top-floorplan-check
+
+top-synth: $(TOP_NETLIST) $(TOP_BUILD)/outline.mk
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+top-place: $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/zebu_ddc_placed_timing.txt
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+top-pictures: $(TOP_BUILD)/zebu_ddc_placed.png $(TOP_BUILD)/zebu_ddc_congestion.png
+
+# nets across each north-south cut of the placement, against the tracks there
+top-cuts: $(TOP_RESULTS)/3_place.odb flow/zebu_ddc/cuts.tcl
+	ODB=$< $(call layout_script,flow/zebu_ddc/cuts.tcl,$(TOP_BUILD)/cuts.log)
+	grep "^cut" $(TOP_BUILD)/cuts.log
+
+top-floorplan-check: $(TOP_BUILD)/zebu_ddc_grt.def
+	python3 checks/floorplan.py --level top --def $< --config $(TOP_CONFIG) --tile-def $(TILE_DEF) \
+	  --var TILE_VIEWS=$(TILE_VIEWS) --var PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  > $(TOP_BUILD)/floorplan_check.txt; s=$$?; cat $(TOP_BUILD)/floorplan_check.txt; exit $$s
+
+# synthesis with the tiles as black boxes
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(TILE_VIEWS)/ddc_tile_slow.lib
+	mkdir -p $(TOP_BUILD)/synth
+	$(call synthesize_top,$(TOP_SDC),$@,$(TOP_BUILD)/synth,$(TILE_VIEWS)/ddc_tile_slow.lib,$(TOP_RTL))
+
+$(TOP_BUILD)/outline.mk: $(TOP_NETLIST) $(TILE_VIEWS)/ddc_tile.lef flow/zebu_ddc/outline.tcl flow/zebu_ddc/channels.tcl
+	NETLIST=$(TOP_NETLIST) TILE_VIEWS=$(TILE_VIEWS) UTILIZATION=$(TOP_UTILIZATION) \
+	TILE_UTILIZATION=$(TILE_UTILIZATION) CORE_MARGIN_UM=$(TOP_MARGIN_UM) OUTLINE=$@ FLOW_HOME=$(FLOW_HOME) \
+	$(call layout_script,flow/zebu_ddc/outline.tcl,$(TOP_BUILD)/outline.log)
+	grep outline: $(TOP_BUILD)/outline.log
+
+# the stock flow takes the netlist as it stands
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	mkdir -p $(TOP_RESULTS)
+	cp $< $@
+
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+	mkdir -p $(TOP_RESULTS)
+	cp $< $@
+
+# floorplan, pins, macros, power grid, pass-through columns
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
+    $(TOP_BUILD)/outline.mk $(TOP_CONFIG) $(TOP_SCRIPTS)
+	$(TOP_FLOW) clean_floorplan
+	$(TOP_FLOW) floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG)
+	$(TOP_FLOW) clean_place
+	$(TOP_FLOW) place
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG)
+	$(TOP_FLOW) clean_cts clean_route
+	$(TOP_FLOW) grt
+
+$(TOP_BUILD)/zebu_ddc_placed_timing.txt: $(TOP_RESULTS)/3_place.odb flow/zebu_ddc/placed_timing.tcl
+	SIGNOFF_MODE=func ODB=$< SDC=$(TOP_SDC) REPORT=$@ PARASITICS=-placement TILE_VIEWS=$(TILE_VIEWS) \
+	FLOW_HOME=$(FLOW_HOME) $(call layout_script,flow/zebu_ddc/placed_timing.tcl,$(TOP_BUILD)/placed_timing.log)
+	head -20 $@
+
+# pictures from DEF, since the open viewer does not read the router's database
+$(TOP_BUILD)/zebu_ddc_grt.def: $(TOP_RESULTS)/5_1_grt.odb flow/common/write_def.tcl
+	ODB=$< DEF=$@ $(call layout_script,flow/common/write_def.tcl,$(TOP_BUILD)/write_def.log)
+
+$(TOP_BUILD)/zebu_ddc_placed.png $(TOP_BUILD)/zebu_ddc_congestion.png &: $(TOP_BUILD)/zebu_ddc_grt.def flow/zebu_ddc/pictures.tcl
+	DEF=$< TILE_VIEWS=$(TILE_VIEWS) PLACED=$(TOP_BUILD)/zebu_ddc_placed.png ESTIMATE=$(TOP_BUILD)/zebu_ddc_rudy.png \
+	CONGESTION=$(TOP_BUILD)/zebu_ddc_congestion.png CONGESTION_REPORT=$(TOP_BUILD)/congestion.rpt \
+	FASTROUTE_TCL=flow/zebu_ddc/fastroute.tcl FLOW_HOME=$(FLOW_HOME) \
+	$(call viewer_script,flow/zebu_ddc/pictures.tcl,$(TOP_BUILD)/pictures.log)
