@@ -7,10 +7,11 @@ module bcast (
   input  logic [511:0] coef_rdata,
   input  logic [511:0] sel_rdata,
   output logic         in_load,
+  output logic         row_load,
   output logic [463:0] planes_west,
   output logic [463:0] planes_east,
   output logic [511:0] tile_sel,
-  output logic [24:0]  tile_offset
+  output logic [19:0]  tile_index
 );
 
   logic         cap_valid;
@@ -32,15 +33,22 @@ module bcast (
   assign planes_east = ~copy_east_n;
   assign tile_sel = ~tile_sel_n;
 
+  // the row controllers take their own copy of the load, away from the tiles
+  (* keep *) logic row_load_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cap_valid <= 1'b0;
       in_load <= 1'b0;
+      row_load_q <= 1'b0;
     end else if (!hold_late) begin
       cap_valid <= read_q;
       in_load <= cap_valid;
+      row_load_q <= cap_valid;
     end
   end
+
+  assign row_load = row_load_q;
 
   // capture beside the srams, in the cycle after every read
   ddc_clock_gate u_cg_capture (
@@ -68,7 +76,7 @@ module bcast (
     end
   end
 
-  // broadcast, one plane copy for each half of the columns; the raw offset is 20 lines a tile
+  // broadcast, one plane copy for each half of the columns
   ddc_clock_gate u_cg_bcast (
     .clk(clk),
     .en(cap_valid && !hold_late),
@@ -80,7 +88,7 @@ module bcast (
     copy_west_n <= ~cap_planes;
     copy_east_n <= ~cap_planes;
     tile_sel_n <= ~sel_order;
-    tile_offset <= {1'b0, cap_index, 4'd0} + {3'd0, cap_index, 2'd0};
+    tile_index <= cap_index;
   end
 
 endmodule

@@ -46,7 +46,11 @@ module mem_read_if (
   logic [1:0]  head_tag;
   logic        returned;
 
-  assign take = (red_valid || wlk_valid) && req_count != 2'd2 && !tag_count[5];
+  // room for a request, registered from the next counts
+  logic       can_take;
+  logic [5:0] tag_next;
+
+  assign take = (red_valid || wlk_valid) && can_take;
   assign red_grant = take && red_valid;
   assign wlk_grant = take && !red_valid;
   assign take_addr = red_valid ? red_addr : wlk_addr;
@@ -63,21 +67,24 @@ module mem_read_if (
     if (!rst_n) begin
       req_count <= '0;
       head_valid <= 1'b0;
+      can_take <= 1'b1;
     end else begin
       req_count <= req_next;
       head_valid <= req_next != 2'd0;
+      can_take <= req_next != 2'd2 && !tag_next[5];
     end
   end
 
-  // the head holds the address inverted, so the port comes straight from the flops
+  // The head holds the address inverted, so the port comes straight from the
+  // flops. Both next heads are formed from registers, and the late ready picks one.
+  logic [39:6] head_issued_n;
+  logic [39:6] head_kept_n;
+
+  assign head_issued_n = req_count == 2'd2 ? ~tail_addr : take ? ~take_addr : head_addr_n;
+  assign head_kept_n = req_count == 2'd0 && take ? ~take_addr : head_addr_n;
+
   always_ff @(posedge clk) begin
-    if (req_count == 2'd0 || (req_count == 2'd1 && issue)) begin
-      if (take) begin
-        head_addr_n <= ~take_addr;
-      end
-    end else if (issue) begin
-      head_addr_n <= ~tail_addr;
-    end
+    head_addr_n <= issue ? head_issued_n : head_kept_n;
   end
 
   always_ff @(posedge clk) begin
@@ -87,6 +94,14 @@ module mem_read_if (
   end
 
   // tag queue
+  always_comb begin
+    case ({take, returned})
+      2'b10: tag_next = tag_count + 1'b1;
+      2'b01: tag_next = tag_count - 1'b1;
+      default: tag_next = tag_count;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_wr <= '0;
@@ -99,11 +114,7 @@ module mem_read_if (
       if (returned) begin
         tag_rd <= tag_rd + 1'b1;
       end
-      case ({take, returned})
-        2'b10: tag_count <= tag_count + 1'b1;
-        2'b01: tag_count <= tag_count - 1'b1;
-        default: tag_count <= tag_count;
-      endcase
+      tag_count <= tag_next;
     end
   end
 

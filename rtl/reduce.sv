@@ -43,20 +43,23 @@ module reduce (
     end
   endfunction
 
-  // combine the 16 partial ranges: 16 to 8, 8 to 2, 2 to 1
+  // combine the 16 partial ranges, one level a stage: 16 to 8, 8 to 4, 4 to 2, 2 to 1
   logic         stage1_valid;
   logic         stage2_valid;
   logic         stage3_valid;
+  logic         stage4_valid;
   logic [255:0] stage1;
-  logic [63:0]  stage2;
-  logic [31:0]  stage3;
+  logic [127:0] stage2;
+  logic [63:0]  stage3;
+  logic [31:0]  stage4;
   logic [255:0] stage1_next;
-  logic [127:0] pair2;
-  logic [63:0]  stage2_next;
-  logic [31:0]  stage3_next;
+  logic [127:0] stage2_next;
+  logic [63:0]  stage3_next;
+  logic [31:0]  stage4_next;
   logic         stage1_gclk;
   logic         stage2_gclk;
   logic         stage3_gclk;
+  logic         stage4_gclk;
 
   for (genvar p = 0; p < 8; p++) begin : g_stage1
     range_merge u_merge (
@@ -66,26 +69,26 @@ module reduce (
     );
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_pair2
+  for (genvar p = 0; p < 4; p++) begin : g_stage2
     range_merge u_merge (
       .a(stage1[64*p +: 32]),
       .b(stage1[64*p + 32 +: 32]),
-      .y(pair2[32*p +: 32])
-    );
-  end
-
-  for (genvar p = 0; p < 2; p++) begin : g_stage2
-    range_merge u_merge (
-      .a(pair2[64*p +: 32]),
-      .b(pair2[64*p + 32 +: 32]),
       .y(stage2_next[32*p +: 32])
     );
   end
 
-  range_merge u_stage3 (
-    .a(stage2[31:0]),
-    .b(stage2[63:32]),
-    .y(stage3_next)
+  for (genvar p = 0; p < 2; p++) begin : g_stage3
+    range_merge u_merge (
+      .a(stage2[64*p +: 32]),
+      .b(stage2[64*p + 32 +: 32]),
+      .y(stage3_next[32*p +: 32])
+    );
+  end
+
+  range_merge u_stage4 (
+    .a(stage3[31:0]),
+    .b(stage3[63:32]),
+    .y(stage4_next)
   );
 
   always_ff @(posedge clk) begin
@@ -93,10 +96,12 @@ module reduce (
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
     end else begin
       stage1_valid <= range_valid;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
     end
   end
 
@@ -121,6 +126,13 @@ module reduce (
     .gclk(stage3_gclk)
   );
 
+  ddc_clock_gate u_cg_stage4 (
+    .clk(clk),
+    .en(stage3_valid),
+    .test_en(scan_en),
+    .gclk(stage4_gclk)
+  );
+
   always_ff @(posedge stage1_gclk) begin
     stage1 <= stage1_next;
   end
@@ -131,6 +143,10 @@ module reduce (
 
   always_ff @(posedge stage3_gclk) begin
     stage3 <= stage3_next;
+  end
+
+  always_ff @(posedge stage4_gclk) begin
+    stage4 <= stage4_next;
   end
 
   // record buffer: a slot is taken at the queue read and given back at the merge
@@ -147,23 +163,27 @@ module reduce (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .push(stage3_valid),
-    .push_data(stage3),
+    .push(stage4_valid),
+    .push_data(stage4),
     .pop(merge),
     .head(record),
     .second(),
     .count(record_count)
   );
 
+  logic [4:0] alloc_next;
+
+  assign alloc_next = alloc_count + {4'd0, alloc} - {4'd0, merge};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_count <= '0;
+      rec_full <= 1'b0;
     end else begin
-      alloc_count <= alloc_count + {4'd0, alloc} - {4'd0, merge};
+      alloc_count <= alloc_next;
+      rec_full <= alloc_next == 5'(RECORDS);
     end
   end
-
-  assign rec_full = alloc_count == 5'(RECORDS);
 
   // lines announced by the walker
   logic [31:0] line_head;
@@ -411,10 +431,25 @@ module reduce (
   logic [31:0] group_record [4];
   logic        meta_valid_q;
 
+  // The tile counts are compared a cycle ahead. A stale result is safe: the
+  // counts fall only at a commit start, the committing buffer changes only at a
+  // commit end, each followed by a cycle without a start, and a buffer's tile
+  // count is written only while its lines are still missing.
+  logic north_ok;
+  logic south_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      north_ok <= 1'b0;
+      south_ok <= 1'b0;
+    end else begin
+      north_ok <= accepted_north >= {1'b0, buf_tiles[commit_ptr]};
+      south_ok <= accepted_south >= {1'b0, buf_tiles[commit_ptr]};
+    end
+  end
+
   assign commit_begin = !committing && !commit_settle && assigned[commit_ptr] && meta_present[commit_ptr] &&
-                        range_present[commit_ptr] && !buf_pending[commit_ptr] &&
-                        accepted_north >= {1'b0, buf_tiles[commit_ptr]} &&
-                        accepted_south >= {1'b0, buf_tiles[commit_ptr]};
+                        range_present[commit_ptr] && !buf_pending[commit_ptr] && north_ok && south_ok;
   assign mask = buf_mask[commit_ptr];
 
   always_comb begin

@@ -7,18 +7,19 @@ module row_ctrl #(
   input  logic        hold_late,
   input  logic        in_load,
   input  logic [39:6] raw_base,
-  input  logic [24:0] tile_offset,
+  input  logic [19:0] tile_index,
   input  logic        raw_ready,
   output logic        raw_valid,
   output logic [39:0] raw_addr,
   output logic        out_pop,
-  output logic        tile_done,
+  output logic        tile_accepted,
   output logic        first_push,
   output logic        over
 );
 
   // shadow of the tile pipeline: d[i] is set i+1 advancing edges after the load edge
   logic [9:0]  shadow;
+  logic [9:0]  shadow_next;
   logic        advance;
   logic        push;
   logic [2:0]  occupancy;
@@ -26,29 +27,44 @@ module row_ctrl #(
   logic        nonempty;
   logic [1:0]  beat;
   logic [3:0]  soon;
-  logic [39:6] units_n;
-  logic [24:0] offset;
   logic        loaded;
-  logic [39:6] base_head;
-  logic [39:6] base_second;
-  logic [2:0]  base_count;
+  logic        tile_done;
 
   assign advance = !hold_late;
+  assign shadow_next = advance ? {shadow[8:0], in_load} : shadow;
   assign push = advance && (shadow[6] || shadow[7] || shadow[8] || shadow[9]);
   assign first_push = advance && shadow[6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shadow <= '0;
-    end else if (advance) begin
-      shadow <= {shadow[8:0], in_load};
+    end else begin
+      shadow <= shadow_next;
     end
   end
 
-  // beats that the next three advancing edges can push
-  assign soon = {3'd0, shadow[4]} + {3'd0, shadow[9]} + {2'd0, shadow[5], 1'b0} + {2'd0, shadow[8], 1'b0} +
-                {2'd0, shadow[6], shadow[6]} + {2'd0, shadow[7], shadow[7]};
-  assign over = {1'b0, occupancy} + soon > 4'd4;
+  // Beats that the next three advancing edges can push. The decision is
+  // registered from the next shadow and occupancy, with the pop of this edge
+  // chosen last, so that over equals the sum of the present registers.
+  logic [2:0] occupancy_stay;
+  logic [4:0] pressure;
+  logic       over_q;
+
+  assign soon = {3'd0, shadow_next[4]} + {3'd0, shadow_next[9]} +
+                {2'd0, shadow_next[5], 1'b0} + {2'd0, shadow_next[8], 1'b0} +
+                {2'd0, shadow_next[6], shadow_next[6]} + {2'd0, shadow_next[7], shadow_next[7]};
+  assign occupancy_stay = occupancy + {2'd0, push};
+  assign pressure = {2'd0, occupancy_stay} + {1'b0, soon};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      over_q <= 1'b0;
+    end else begin
+      over_q <= out_pop ? pressure > 5'd5 : pressure > 5'd4;
+    end
+  end
+
+  assign over = over_q;
 
   // output stages of the row
   assign raw_valid = nonempty && port_on;
@@ -56,41 +72,89 @@ module row_ctrl #(
   assign tile_done = out_pop && beat == 2'd3;
   assign occupancy_next = occupancy + {2'd0, push} - {2'd0, out_pop};
 
+  // the reduction unit counts accepted tiles a cycle late, away from the ready input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= '0;
       nonempty <= 1'b0;
       beat <= '0;
+      tile_accepted <= 1'b0;
     end else begin
       occupancy <= occupancy_next;
       nonempty <= occupancy_next != 3'd0;
+      tile_accepted <= tile_done;
       if (out_pop) begin
         beat <= beat + 1'b1;
       end
     end
   end
 
-  // raw base of each tile between its load and its last beat; a tile's offset is
-  // a multiple of four lines, so the south port's two lines set bit 1
-  assign offset = SOUTH ? tile_offset | 25'd2 : tile_offset;
+  // Raw base of each tile, from its load to its last beat. The offset (20 lines
+  // a tile) and the sum with the raw base take a stage each, so the base enters
+  // the buffer three edges after the load and reaches the address register one
+  // edge later, while the tile's first beat is pushed six advancing edges after it.
+  logic        index_valid;
+  logic [19:0] index_q;
+  logic        offset_valid;
+  logic [24:0] offset_q;
+  logic        base_valid;
+  logic [39:6] base_q;
+  logic [61:0] base_head;
+  logic [61:0] base_second;
+  logic [2:0]  base_count;
+  logic [39:12] page_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      index_valid <= 1'b0;
+      offset_valid <= 1'b0;
+      base_valid <= 1'b0;
+    end else begin
+      index_valid <= in_load && advance;
+      offset_valid <= index_valid;
+      base_valid <= offset_valid;
+    end
+  end
+
+  // a tile's offset is a multiple of four lines, so the south port's two lines set bit 1
+  always_ff @(posedge clk) begin
+    if (in_load && advance) begin
+      index_q <= tile_index;
+    end
+    if (index_valid) begin
+      offset_q <= ({1'b0, index_q, 4'd0} + {3'd0, index_q, 2'd0}) | (SOUTH ? 25'd2 : 25'd0);
+    end
+    if (offset_valid) begin
+      base_q <= raw_base + {9'd0, offset_q};
+    end
+  end
+
+  assign page_next = base_q[39:12] + 28'd1;
 
   ddc_fifo #(
-    .WIDTH(34),
+    .WIDTH(62),
     .DEPTH(4)
   ) u_bases (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
-    .push(in_load && advance),
-    .push_data(raw_base + {9'd0, offset}),
+    .push(base_valid),
+    .push_data({page_next, base_q}),
     .pop(tile_done),
     .head(base_head),
     .second(base_second),
     .count(base_count)
   );
 
-  // Beat address, 320 bytes a beat. The register holds it inverted, so that
-  // the port is driven straight from the flops.
+  // Beat address, 320 bytes a beat. A tile's four beats add at most 15 lines,
+  // so the page bits step at most once, to the page stored with the base. The
+  // registers hold the address inverted, so that the port is driven straight
+  // from the flops.
+  logic [39:12] page_n;
+  logic [11:6]  line_n;
+  logic [39:12] page_up;
+  logic [6:0]   line_step;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded <= 1'b0;
@@ -101,16 +165,25 @@ module row_ctrl #(
     end
   end
 
+  assign line_step = {1'b0, ~line_n} + 7'd5;
+
   always_ff @(posedge clk) begin
     if (out_pop && beat != 2'd3) begin
-      units_n <= ~(~units_n + 34'd5);
+      line_n <= ~line_step[5:0];
+      if (line_step[6]) begin
+        page_n <= ~page_up;
+      end
     end else if (tile_done) begin
-      units_n <= ~base_second;
+      line_n <= ~base_second[5:0];
+      page_n <= ~base_second[33:6];
+      page_up <= base_second[61:34];
     end else if (!loaded) begin
-      units_n <= ~base_head;
+      line_n <= ~base_head[5:0];
+      page_n <= ~base_head[33:6];
+      page_up <= base_head[61:34];
     end
   end
 
-  assign raw_addr = {~units_n, SOUTH ? 6'b100000 : 6'b000000};
+  assign raw_addr = {~page_n, ~line_n, SOUTH ? 6'b100000 : 6'b000000};
 
 endmodule

@@ -18,6 +18,7 @@ module tile_queue (
   input  logic          hold_early,
   input  logic          hold_late,
   output logic          read_go,
+  output logic          alloc,
   output logic          read_q,
   output logic [511:0]  coef_rdata,
   output logic [511:0]  sel_rdata,
@@ -39,6 +40,9 @@ module tile_queue (
   logic [8:0] reserved_count;
   logic [8:0] filled_count;
   logic [8:0] unfilled_count;
+  logic [8:0] reserved_next;
+  logic [8:0] unfilled_next;
+  logic       unfilled_any;
   logic [1:0] gap;
   logic       fill_go;
   logic       fill_done;
@@ -58,14 +62,14 @@ module tile_queue (
   logic [3:0]  pos_next;
   logic [3:0]  pos_load;
 
-  // fill buffer
+  // fill buffer; each pair of srams has its own copy of the read side and of the kind
   logic [511:0] fb_data [2];
+  (* keep *) logic [3:0]   fb_rd_pair;
+  (* keep *) logic [3:0]   clear_pair;
   logic         fb_wr;
-  logic         fb_rd;
   logic [1:0]   fb_count;
   logic [1:0]   fb_next;
   logic         fb_pop;
-  logic [511:0] fb_head;
 
   // evaluation read, at most once every four advancing edges
   logic       reserve_q;
@@ -74,6 +78,7 @@ module tile_queue (
   logic       filled_next;
   logic       read_next;
   (* keep *) logic [3:0] read_pair;
+  (* keep *) logic       alloc_q;
 
   // The read is decided a cycle ahead from the next values of the hold, the
   // spacing and the filled count, and registered once for the logic and once
@@ -87,15 +92,20 @@ module tile_queue (
     if (!rst_n) begin
       read_go <= 1'b0;
       read_pair <= '0;
+      alloc_q <= 1'b0;
       read_q <= 1'b0;
       gap <= 2'd3;
     end else begin
       read_go <= read_next;
       read_pair <= {4{read_next}};
+      alloc_q <= read_next;
       read_q <= read_go;
       gap <= gap_next;
     end
   end
+
+  // the reduction unit's record count takes its own copy of the read
+  assign alloc = alloc_q;
 
   // fills wait for cycles without a read
   logic flat_ready;
@@ -103,7 +113,7 @@ module tile_queue (
   logic coef_write;
   logic sel_write;
 
-  assign flat_ready = cur_valid && !cur_fresh && cur_is_clear && unfilled_count != 9'd0;
+  assign flat_ready = cur_valid && !cur_fresh && cur_is_clear && unfilled_any;
   assign plane_ready = cur_valid && !cur_fresh && !cur_is_clear && fb_count != 2'd0;
   assign fill_go = (flat_ready || plane_ready) && !read_go;
   assign fill_done = fill_go && (cur_is_clear || second);
@@ -127,6 +137,7 @@ module tile_queue (
       reserved_count <= '0;
       filled_count <= '0;
       unfilled_count <= '0;
+      unfilled_any <= 1'b0;
     end else begin
       if (read_go) begin
         rd_ptr <= rd_ptr + 1'b1;
@@ -134,25 +145,41 @@ module tile_queue (
       if (fill_done) begin
         fill_ptr <= fill_ptr + 1'b1;
       end
-      case ({reserve_q, read_go})
-        2'b10: reserved_count <= reserved_count + 1'b1;
-        2'b01: reserved_count <= reserved_count - 1'b1;
-        default: reserved_count <= reserved_count;
-      endcase
+      reserved_count <= reserved_next;
       case ({fill_done, read_go})
         2'b10: filled_count <= filled_count + 1'b1;
         2'b01: filled_count <= filled_count - 1'b1;
         default: filled_count <= filled_count;
       endcase
-      case ({reserve_q, fill_done})
-        2'b10: unfilled_count <= unfilled_count + 1'b1;
-        2'b01: unfilled_count <= unfilled_count - 1'b1;
-        default: unfilled_count <= unfilled_count;
-      endcase
+      unfilled_count <= unfilled_next;
+      unfilled_any <= unfilled_next != 9'd0;
     end
   end
 
-  assign room = !reserved_count[8] && reserved_count != 9'd255;
+  // room is registered from the next count
+  always_comb begin
+    case ({reserve_q, fill_done})
+      2'b10: unfilled_next = unfilled_count + 1'b1;
+      2'b01: unfilled_next = unfilled_count - 1'b1;
+      default: unfilled_next = unfilled_count;
+    endcase
+  end
+
+  always_comb begin
+    case ({reserve_q, read_go})
+      2'b10: reserved_next = reserved_count + 1'b1;
+      2'b01: reserved_next = reserved_count - 1'b1;
+      default: reserved_next = reserved_count;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= !reserved_next[8] && reserved_next != 9'd255;
+    end
+  end
   assign empty = reserved_count == 9'd0 && !reserve_q;
 
   // line tracker gives the tile index of each fill
@@ -204,21 +231,22 @@ module tile_queue (
     end else if (cur_fresh) begin
       cur_pos <= pos_load;
       cur_is_clear <= cur_clear[pos_load];
+      clear_pair <= {4{cur_clear[pos_load]}};
     end else if (fill_done) begin
       cur_left <= left_next;
       cur_pos <= pos_next;
       cur_is_clear <= cur_clear[pos_next];
+      clear_pair <= {4{cur_clear[pos_next]}};
     end
   end
 
   // fill buffer
   assign fb_next = fb_count + {1'b0, fill_push} - {1'b0, fb_pop};
-  assign fb_head = fb_data[fb_rd];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fb_wr <= 1'b0;
-      fb_rd <= 1'b0;
+      fb_rd_pair <= '0;
       fb_count <= '0;
       fill_ready <= 1'b0;
     end else begin
@@ -226,7 +254,7 @@ module tile_queue (
         fb_wr <= ~fb_wr;
       end
       if (fb_pop) begin
-        fb_rd <= ~fb_rd;
+        fb_rd_pair <= ~fb_rd_pair;
       end
       fb_count <= fb_next;
       fill_ready <= fb_next != 2'd2;
@@ -268,10 +296,10 @@ module tile_queue (
   // the tile index travels in bits 127:116 of planes 0 and 1
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      coef_wdata[k] = cur_is_clear ? 128'd0 : {12'd0, fb_head[128*k +: 116]};
-      sel_wdata[k] = cur_is_clear ? 128'd0 : fb_head[128*k +: 128];
+      coef_wdata[k] = clear_pair[k] ? 128'd0 : {12'd0, fb_data[fb_rd_pair[k]][128*k +: 116]};
+      sel_wdata[k] = clear_pair[k] ? 128'd0 : fb_data[fb_rd_pair[k]][128*k +: 128];
     end
-    if (cur_is_clear) begin
+    if (clear_pair[0]) begin
       coef_wdata[0][115:108] = clear_stencil;
       coef_wdata[0][35:0] = clear_z0;
     end

@@ -248,6 +248,7 @@ module zebu_ddc (
   logic         hold_early;
   logic         hold_late;
   logic         read_go;
+  logic         alloc;
   logic         read_q;
   logic [511:0] coef_rdata;
   logic [511:0] sel_rdata;
@@ -256,7 +257,8 @@ module zebu_ddc (
   logic [463:0] planes_west;
   logic [463:0] planes_east;
   logic [511:0] tile_sel;
-  logic [24:0]  tile_offset;
+  logic         row_load;
+  logic [19:0]  tile_index;
 
   tile_queue u_queue (
     .clk(clk),
@@ -278,6 +280,7 @@ module zebu_ddc (
     .hold_early(hold_early),
     .hold_late(hold_late),
     .read_go(read_go),
+    .alloc(alloc),
     .read_q(read_q),
     .coef_rdata(coef_rdata),
     .sel_rdata(sel_rdata),
@@ -293,10 +296,11 @@ module zebu_ddc (
     .coef_rdata(coef_rdata),
     .sel_rdata(sel_rdata),
     .in_load(in_load),
+    .row_load(row_load),
     .planes_west(planes_west),
     .planes_east(planes_east),
     .tile_sel(tile_sel),
-    .tile_offset(tile_offset)
+    .tile_index(tile_index)
   );
 
   // evaluation tiles
@@ -624,14 +628,14 @@ module zebu_ddc (
     .rst_n(core_rst_n),
     .port_on(port_on),
     .hold_late(hold_late),
-    .in_load(in_load),
+    .in_load(row_load),
     .raw_base(raw_base),
-    .tile_offset(tile_offset),
+    .tile_index(tile_index),
     .raw_ready(raw_n_ready),
     .raw_valid(raw_n_valid),
     .raw_addr(raw_n_addr),
     .out_pop(pop_north),
-    .tile_done(done_north),
+    .tile_accepted(done_north),
     .first_push(first_push),
     .over(row_n_over)
   );
@@ -643,14 +647,14 @@ module zebu_ddc (
     .rst_n(core_rst_n),
     .port_on(port_on),
     .hold_late(hold_late),
-    .in_load(in_load),
+    .in_load(row_load),
     .raw_base(raw_base),
-    .tile_offset(tile_offset),
+    .tile_index(tile_index),
     .raw_ready(raw_s_ready),
     .raw_valid(raw_s_valid),
     .raw_addr(raw_s_addr),
     .out_pop(pop_south),
-    .tile_done(done_south),
+    .tile_accepted(done_south),
     .first_push(),
     .over(row_s_over)
   );
@@ -669,7 +673,7 @@ module zebu_ddc (
     .group_base(group_base),
     .range_valid(range_valid[0]),
     .tile_range(tile_range),
-    .alloc(read_go),
+    .alloc(alloc),
     .line_push(line_push),
     .line_num(line_num),
     .line_eval(line_eval),
