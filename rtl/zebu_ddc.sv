@@ -310,9 +310,24 @@ module zebu_ddc (
   logic [511:0] tile_range;
   logic [31:0]  tile_scan_out;
 
+  // reset to the tiles through two register levels, one for each column pair
+  // and one beside each tile, since one net across the die missed the clock
+  (* keep *) logic [3:0]  tile_pair_rst_n;
+  (* keep *) logic [15:0] tile_rst_n;
+
+  always_ff @(posedge clk) begin
+    tile_pair_rst_n <= {4{core_rst_n}};
+  end
+
+  for (genvar j = 0; j < 16; j++) begin : g_tile_reset
+    always_ff @(posedge clk) begin
+      tile_rst_n[j] <= tile_pair_rst_n[(j % 8) / 2];
+    end
+  end
+
   ddc_tile u_tile_n0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[0]),
     .hold(hold_late),
     .tile_row(1'b0),
     .tile_col(3'd0),
@@ -331,7 +346,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_n1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[1]),
     .hold(hold_late),
     .tile_row(1'b0),
     .tile_col(3'd1),
@@ -350,7 +365,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_n2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[2]),
     .hold(hold_late),
     .tile_row(1'b0),
     .tile_col(3'd2),
@@ -369,7 +384,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_n3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[3]),
     .hold(hold_late),
     .tile_row(1'b0),
     .tile_col(3'd3),
@@ -388,7 +403,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_n4 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[4]),
     .hold(hold_late),
     .tile_row(1'b0),
     .tile_col(3'd4),
@@ -407,7 +422,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_n5 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[5]),
     .hold(hold_late),
     .tile_row(1'b0),
     .tile_col(3'd5),
@@ -426,7 +441,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_n6 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[6]),
     .hold(hold_late),
     .tile_row(1'b0),
     .tile_col(3'd6),
@@ -445,7 +460,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_n7 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[7]),
     .hold(hold_late),
     .tile_row(1'b0),
     .tile_col(3'd7),
@@ -464,7 +479,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_s0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[8]),
     .hold(hold_late),
     .tile_row(1'b1),
     .tile_col(3'd0),
@@ -483,7 +498,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_s1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[9]),
     .hold(hold_late),
     .tile_row(1'b1),
     .tile_col(3'd1),
@@ -502,7 +517,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_s2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[10]),
     .hold(hold_late),
     .tile_row(1'b1),
     .tile_col(3'd2),
@@ -521,7 +536,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_s3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[11]),
     .hold(hold_late),
     .tile_row(1'b1),
     .tile_col(3'd3),
@@ -540,7 +555,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_s4 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[12]),
     .hold(hold_late),
     .tile_row(1'b1),
     .tile_col(3'd4),
@@ -559,7 +574,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_s5 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[13]),
     .hold(hold_late),
     .tile_row(1'b1),
     .tile_col(3'd5),
@@ -578,7 +593,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_s6 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[14]),
     .hold(hold_late),
     .tile_row(1'b1),
     .tile_col(3'd6),
@@ -597,7 +612,7 @@ module zebu_ddc (
 
   ddc_tile u_tile_s7 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(tile_rst_n[15]),
     .hold(hold_late),
     .tile_row(1'b1),
     .tile_col(3'd7),
