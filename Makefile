@@ -13,12 +13,16 @@ TILE_CONFIG = flow/ddc_tile/config.mk
 TILE_VIEWS = $(TILE_BUILD)/views
 TILE_UTILIZATION = 0.58
 TILE_MARGIN_UM = 1.08
+# taller than wide, so that the tile rows fill most of the height that the
+# SRAM block sets at the top, and the top reaches its flat utilization at
+# about 3:1 (specification, section "Floorplan")
+TILE_ASPECT = 1.32
 
 # cells without a scan twin, on the command line because the platform sets the list
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) TILE_BUILD=$(TILE_BUILD) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(TILE_DONT_USE)" $(FLOW_TOOLS) \
   -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
@@ -39,7 +43,7 @@ tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/ddc_tile_final.png \
   $(TILE_BUILD)/ddc_tile_final_func_timing.txt $(TILE_BUILD)/ddc_tile_final_shift_timing.txt
 
-tile-views: $(TILE_VIEWS)/ddc_tile.lef $(TILE_VIEWS)/ddc_tile_slow.lib $(TILE_VIEWS)/ddc_tile_fast.lib
+tile-views: $(TILE_VIEWS)/ddc_tile.lef $(TILE_VIEWS)/ddc_tile_slow.lib $(TILE_VIEWS)/ddc_tile_fast.lib $(TILE_VIEWS)/ddc_tile_typical.lib
 
 # synthesis
 $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
@@ -47,7 +51,7 @@ $(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
 	$(call synthesize,ddc_tile,$(TILE_SDC),$@,$(TILE_BUILD)/synth,R L SL,$(TILE_RTL))
 
 $(TILE_BUILD)/outline.mk: $(TILE_NETLIST) flow/ddc_tile/outline.tcl
-	NETLIST=$(TILE_NETLIST) DESIGN_NAME=ddc_tile UTILIZATION=$(TILE_UTILIZATION) \
+	NETLIST=$(TILE_NETLIST) DESIGN_NAME=ddc_tile UTILIZATION=$(TILE_UTILIZATION) ASPECT=$(TILE_ASPECT) \
 	CORE_MARGIN_UM=$(TILE_MARGIN_UM) OUTLINE=$@ FLOW_HOME=$(FLOW_HOME) \
 	$(call layout_script,flow/ddc_tile/outline.tcl,$(TILE_BUILD)/outline.log)
 	grep outline: $(TILE_BUILD)/outline.log
@@ -138,6 +142,11 @@ $(TILE_VIEWS)/ddc_tile_slow.lib $(TILE_VIEWS)/ddc_tile.lef &: $(TILE_RESULTS)/6_
 	LIB=$(TILE_VIEWS)/ddc_tile_slow.lib LEF=$(TILE_VIEWS)/ddc_tile.lef FLOW_HOME=$(FLOW_HOME) \
 	$(call layout_script,flow/common/views.tcl,$(TILE_VIEWS)/views_slow.log)
 
+$(TILE_VIEWS)/ddc_tile_typical.lib: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
+    $(TILE_VIEWS)/ddc_tile_views.sdc flow/common/views.tcl
+	CORNER=typical ODB=$< SPEF=$(TILE_RESULTS)/6_final.spef SDC=$(TILE_VIEWS)/ddc_tile_views.sdc \
+	LIB=$@ FLOW_HOME=$(FLOW_HOME) $(call layout_script,flow/common/views.tcl,$(TILE_VIEWS)/views_typical.log)
+
 $(TILE_VIEWS)/ddc_tile_fast.lib: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
     $(TILE_VIEWS)/ddc_tile_views.sdc flow/common/views.tcl
 	CORNER=fast ODB=$< SPEF=$(TILE_RESULTS)/6_final.spef SDC=$(TILE_VIEWS)/ddc_tile_views.sdc \
@@ -172,3 +181,28 @@ tile-place-checks-bad: $(TILE_RESULTS)/3_place.odb flow/common/place_checks.tcl 
 	then echo "place checks missed an unconstrained endpoint"; exit 1; fi
 	grep FAIL $(TILE_BUILD)/place_bad/endpoint.log | head -2
 	@echo "place checks: every damaged copy was caught"
+
+# continuous integration: model, functional sign-off of both levels, tile flow through placement
+# with its own checks and equivalence, early sign-off of both levels
+.PHONY: ci ci-model ci-function ci-tile ci-top
+ci: ci-model ci-function ci-tile ci-top
+	@echo "ci: every step passed"
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider tests
+	python3 tests/cases/gen_cases.py > build/gen_cases.log
+	git diff --exit-code --stat -- tests/cases
+
+ci-function:
+	signoff run signoff/ddc_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function
+	signoff run signoff/zebu_ddc.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
+
+ci-tile: tile-place tile-place-checks tile-place-checks-bad tile-place-equiv tile-floorplan-check
+	signoff run signoff/ddc_tile.toml --early $(TILE_BUILD)/ddc_tile_placed.def --out build/ci/tile_early
+
+# the top needs the routed tile's views, then runs through placement
+ci-top: tile-views top-place top-floorplan-check
+	TILE_DEF=$(TILE_RESULTS)/6_final.def TOP_DEF=build/zebu_ddc/zebu_ddc_placed.def TILE_VIEWS=$(TILE_VIEWS) checks/floorplan_bad.sh
+	signoff run signoff/zebu_ddc.toml --early build/zebu_ddc/zebu_ddc_placed.def --out build/ci/top_early
+
+include flow/zebu_ddc/top.mk

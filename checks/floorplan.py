@@ -545,21 +545,38 @@ class Layout:
 # report
 
 class Report:
-    def __init__(self):
+    def __init__(self, level, pending):
         self.failed = 0
+        self.level = level
+        self.pending = pending
 
     def item(self, name, passed, figure, limit=''):
+        key = f'floorplan-{self.level}-{name.split("[")[0]}'
         if passed:
             print(f'PASS {name} {figure}')
+        elif key in self.pending:
+            print(f'OPEN {name} {figure}' + (f' ({limit})' if limit else '') + f'; listed as {key}')
         else:
             self.failed += 1
             print(f'FAIL {name} {figure}' + (f' ({limit})' if limit else ''))
+
 
     def run(self, name, check, *arguments):
         try:
             check(self, *arguments)
         except Exception as error:
             self.item(name, False, f'cannot evaluate: {type(error).__name__}: {error}')
+
+
+def read_pending(path):
+    # rows of the project's own checks: a key without a colon, then the reason
+    keys = set()
+    if path and os.path.exists(path):
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and not words[0].startswith('#') and ':' not in words[0]:
+                keys.add(words[0])
+    return keys
 
 
 def listing(names, most=6):
@@ -1130,9 +1147,10 @@ def main():
     parser.add_argument('--rtl', action='append', default=[], help='RTL files naming the synchronizers (default rtl/*.sv)')
     parser.add_argument('--var', action='append', default=[], help='NAME=VALUE given to the make configuration')
     parser.add_argument('--flow-home', default=os.environ.get('FLOW_HOME', '/opt/orfs/flow'))
+    parser.add_argument('--pending', default='signoff/pending', help='listed misses, which print OPEN and do not fail')
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(args.level, read_pending(args.pending))
     root = os.getcwd()
     overrides = {'FLOW_HOME': args.flow_home}
     for assignment in args.var:

@@ -17,7 +17,7 @@ check_tile() {
 
 check_top() {
   python3 checks/floorplan.py --level top --def "$1" --config flow/zebu_ddc/config.mk \
-    --var TILE_VIEWS="$TILE_VIEWS" --tile-def "$TILE_DEF"
+    --var TILE_VIEWS="$TILE_VIEWS" --var PLATFORM_DIR="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7" --tile-def "$TILE_DEF"
 }
 
 # expect LEVEL CASE ITEM PATTERN

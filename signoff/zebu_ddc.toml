@@ -23,7 +23,7 @@ name = "fakeram_256x128"
 name = "ddc_tile"
 lef = "build/ddc_tile/views/ddc_tile.lef"
 gds = "build/ddc_tile/results/asap7/ddc_tile/base/6_final.gds"
-lib = { slow = "build/ddc_tile/views/ddc_tile_slow.lib", fast = "build/ddc_tile/views/ddc_tile_fast.lib" }
+lib = { slow = "build/ddc_tile/views/ddc_tile_slow.lib", typical = "build/ddc_tile/views/ddc_tile_typical.lib", fast = "build/ddc_tile/views/ddc_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

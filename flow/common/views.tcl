@@ -2,7 +2,7 @@
 # A session holds one corner only: with both loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
 set platform $::env(FLOW_HOME)/platforms/asap7
-set tag [dict get {slow SS fast FF} $::env(CORNER)]
+set tag [dict get {slow SS typical TT fast FF} $::env(CORNER)]
 foreach vt {R L SL} {
   foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz OA_%sVT_%s_nldm_211120.lib.gz
                  SIMPLE_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib} {

@@ -4,7 +4,8 @@ export PLATFORM = asap7
 
 export VERILOG_FILES = rtl/ddc_clock_gate.sv rtl/lane.sv rtl/tile_out.sv rtl/ddc_tile.sv
 export SDC_FILE = constraints/ddc_tile.sdc
-export SYNTH_NETLIST_FILES = build/ddc_tile/synth/ddc_tile.v
+TILE_BUILD ?= build/ddc_tile
+export SYNTH_NETLIST_FILES = $(TILE_BUILD)/synth/ddc_tile.v
 
 # libraries: registers and clock buffers in RVT
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -14,7 +15,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
-include build/ddc_tile/outline.mk
+include $(TILE_BUILD)/outline.mk
 export FOOTPRINT_TCL = flow/ddc_tile/pins.tcl
 export POST_FLOORPLAN_TCL = flow/ddc_tile/scan_swap.tcl
 export PDN_TCL = flow/ddc_tile/pdn.tcl

@@ -30,10 +30,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 set tap [$db findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {[$tap getWidth] * [$tap getHeight] / 1e6}]
 
-# square core, grown until cells and taps fill the target share
-set side [expr {sqrt($scan_area / $target)}]
+# core of the given height to width ratio, grown until cells and taps fill the target share
+set aspect $::env(ASPECT)
+set side [expr {sqrt($scan_area / $target / $aspect)}]
 while 1 {
-  set rows [expr {2 * int(ceil($side / $row_height / 2))}]
+  set rows [expr {2 * int(ceil($side * $aspect / $row_height / 2))}]
   set height [expr {$rows * $row_height}]
   set width [expr {int(ceil($side / ($site_width * 8))) * $site_width * 8}]
   set taps [expr {$rows * (2 + int(floor($width / (2 * $tap_pitch))))}]

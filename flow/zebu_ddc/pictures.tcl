@@ -14,10 +14,3 @@ save_image -resolution 0.2 {*}$bare $::env(PLACED)
 
 # wire density estimated from the pins alone, which shows the macros as full
 save_image -resolution 0.2 {*}$bare -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $::env(ESTIMATE)
-
-# congestion of a global route of the same placement, by the open router; its
-# rip-up rounds are cut short, since the map only shows where demand gathers
-source $platform/openRoad/make_tracks.tcl
-source $::env(FASTROUTE_TCL)
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(CONGESTION_REPORT)
-save_image -resolution 0.2 {*}$bare -display_option {{Heat Maps/Routing Congestion} true} $::env(CONGESTION)

@@ -36,14 +36,14 @@ top-place: $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/zebu_ddc_placed_timing.txt
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
-top-pictures: $(TOP_BUILD)/zebu_ddc_placed.png $(TOP_BUILD)/zebu_ddc_congestion.png
+top-pictures: $(TOP_BUILD)/zebu_ddc_placed.png $(TOP_BUILD)/zebu_ddc_rudy.png
 
 # nets across each north-south cut of the placement, against the tracks there
 top-cuts: $(TOP_RESULTS)/3_place.odb flow/zebu_ddc/cuts.tcl
 	ODB=$< $(call layout_script,flow/zebu_ddc/cuts.tcl,$(TOP_BUILD)/cuts.log)
 	grep "^cut" $(TOP_BUILD)/cuts.log
 
-top-floorplan-check: $(TOP_BUILD)/zebu_ddc_grt.def
+top-floorplan-check: $(TOP_BUILD)/zebu_ddc_placed.def
 	python3 checks/floorplan.py --level top --def $< --config $(TOP_CONFIG) --tile-def $(TILE_DEF) \
 	  --var TILE_VIEWS=$(TILE_VIEWS) --var PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  > $(TOP_BUILD)/floorplan_check.txt; s=$$?; cat $(TOP_BUILD)/floorplan_check.txt; exit $$s
@@ -87,12 +87,13 @@ $(TOP_BUILD)/zebu_ddc_placed_timing.txt: $(TOP_RESULTS)/3_place.odb flow/zebu_dd
 	FLOW_HOME=$(FLOW_HOME) $(call layout_script,flow/zebu_ddc/placed_timing.tcl,$(TOP_BUILD)/placed_timing.log)
 	head -20 $@
 
+$(TOP_BUILD)/zebu_ddc_placed.def: $(TOP_RESULTS)/3_place.odb flow/common/write_def.tcl
+	ODB=$< DEF=$@ $(call layout_script,flow/common/write_def.tcl,$(TOP_BUILD)/write_def_placed.log)
+
 # pictures from DEF, since the open viewer does not read the router's database
 $(TOP_BUILD)/zebu_ddc_grt.def: $(TOP_RESULTS)/5_1_grt.odb flow/common/write_def.tcl
 	ODB=$< DEF=$@ $(call layout_script,flow/common/write_def.tcl,$(TOP_BUILD)/write_def.log)
 
-$(TOP_BUILD)/zebu_ddc_placed.png $(TOP_BUILD)/zebu_ddc_congestion.png &: $(TOP_BUILD)/zebu_ddc_grt.def flow/zebu_ddc/pictures.tcl
+$(TOP_BUILD)/zebu_ddc_placed.png $(TOP_BUILD)/zebu_ddc_rudy.png &: $(TOP_BUILD)/zebu_ddc_grt.def flow/zebu_ddc/pictures.tcl
 	DEF=$< TILE_VIEWS=$(TILE_VIEWS) PLACED=$(TOP_BUILD)/zebu_ddc_placed.png ESTIMATE=$(TOP_BUILD)/zebu_ddc_rudy.png \
-	CONGESTION=$(TOP_BUILD)/zebu_ddc_congestion.png CONGESTION_REPORT=$(TOP_BUILD)/congestion.rpt \
-	FASTROUTE_TCL=flow/zebu_ddc/fastroute.tcl FLOW_HOME=$(FLOW_HOME) \
-	$(call viewer_script,flow/zebu_ddc/pictures.tcl,$(TOP_BUILD)/pictures.log)
+	FLOW_HOME=$(FLOW_HOME) $(call viewer_script,flow/zebu_ddc/pictures.tcl,$(TOP_BUILD)/pictures.log)
