@@ -369,3 +369,60 @@ port has a minimum of 0, because the top's fastest clock-to-output (about
    * - every port in ``shift``
      - 2,500
      - as at the top
+
+Floorplan
+---------
+
+The top is 577.2 x 188.5 um (core 575.0 x 186.3 um, 3.06:1). Two rows of
+eight tiles stand around a spine of top logic, the north row ``u_tile_n0`` to
+``u_tile_n7`` west to east in R0 and the south row mirrored about the x axis
+(MX). The eight SRAMs keep legal orientations (R0, R180, MX, MY), because
+their transistors must run the same way as the rest of the die. They stand as
+a 4 x 2 block between tile columns 3 and 4, coefficient SRAMs in the north
+row and select SRAMs in the south row, each pair with its pins facing a shared
+11.5 um channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - content
+   * - tile
+     - 53.1 x 69.7 um
+     - one evaluation tile, 58% of its core used at synthesis
+   * - tile gaps, tile to SRAM
+     - 4 um
+     - repeaters
+   * - SRAM block
+     - 4 x 16.72 um wide, 2 x 84 um high
+     - the eight SRAMs, 10 um between the rows
+   * - spine
+     - 38.9 um high
+     - walker, queue control, broadcast, reduction chain, row control
+   * - west strip
+     - 16 um
+     - memory, metadata and APB interface registers, pass-through stage 1
+   * - east strip
+     - 8 um
+     - pass-through stage 2
+   * - north and south strips
+     - 4 um
+     - port buffers
+
+The outline follows from the measured areas. The macro row (eight tiles, the
+SRAM block and their gaps) sets the width. The SRAM block's two 84 um rows set
+the height, and the tile's core is made 1.32 times as high as wide so that the
+tile rows fill most of it. With the placed cells of both levels and the SRAMs
+(10,028 um2 of top cells and taps, 16 x 2,205 um2 of tiles, 11,236 um2 of SRAM)
+the flat utilization is 52.8%, against 47.9% from the synthesized areas. The
+first placement, with square tiles of 60.9 um, gave 639 x 188 um and 48.1%,
+since the tile rows then left a 56 um spine.
+
+Tile pins are on M5: the spine ports on the spine-facing edge with ``clk`` in
+the middle, ``out_data`` on the outer edge in bit order. At the top, slice t
+of ``raw_n_data`` lies over tile n<t> and slice t of ``raw_s_data`` under tile
+s<t>; every other port but ``pass_out`` is on the west edge, with ``clk`` at
+the spine. The tile's grid uses M1 to M5 with its supply pins on M5; the top's
+M6 and M7 straps run over the whole die with macro grids to the tiles and
+SRAMs.
