@@ -59,3 +59,53 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - 2,185
      - r02_tile_route.rst
+   * - R02-T
+     - tile, 53.1 x 69.7 um
+     - sign-off, SIGNOFF PASS
+     - +29.0
+     - 0
+     - +11.1
+     - not read
+     - 0
+     - 2,183
+     - r02_tile_route.rst
+   * - R03
+     - top
+     - bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r03_top_function.rst
+   * - R04-A
+     - top
+     - global route
+     - -404
+     - 
+     - 
+     - 1,568
+     - not run
+     - 
+     - r04_top_place.rst
+   * - R04-C
+     - top
+     - global route
+     - -603
+     - 
+     - 
+     - 220,574
+     - not run
+     - 
+     - r04_top_place.rst
+   * - R04-D
+     - top
+     - global route
+     - -522
+     - -847,232
+     - 
+     - 15,218
+     - not run
+     - 80,487 (placed, flat)
+     - r04_top_place.rst

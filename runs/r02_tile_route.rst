@@ -141,3 +141,12 @@ Recorded run
 The same layout C was run again whole with ``--record`` at commit d67f86e,
 which wrote ``runs/signoff.csv`` and gave ``SIGNOFF PASS ddc_tile``. The
 report's lines are in ``runs/signoff_ddc_tile.txt``.
+
+Taller tile
+-----------
+
+The tile's core was then made 1.32 times as high as wide (die 53.1 x 69.7 um)
+so that the top reaches its flat utilization at 3:1 (record R04). The whole
+sign-off run at commit b77d735 gave ``SIGNOFF PASS ddc_tile: 27 passed``, with
+setup +29.0 ps at SS, hold +11.1 ps at FF, 2,183.1 um2 of cells and every
+recorded figure within 2% of ``runs/signoff.csv``.
