@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started,
 and again later by a second reading. Each row is a fault that was shown with a
 concrete case, the fix that the specification now carries, and the test or run
-that covers it. Rows D1 to D10 come from the first review, D11 to D16 from the
+that covers it. Bench runs are named as in the verification document; each
+has been run and passes unless the row says otherwise. Rows D1 to D10 come from the first review, D11 to D16 from the
 second.
 
 .. list-table::
@@ -23,7 +24,7 @@ second.
      - high
      - All eight SRAMs are read once per depth tile. The queue takes hold one
        cycle ahead of the capture, broadcast and tile stages.
-     - bench run ``raw_stall``: back-pressure starting and ending in every
+     - bench run ``rawstall``: back-pressure starting and ending in every
        cycle of a depth tile, on each port and on both
    * - D2
      - With per-beat select reads, a select line took two write cycles, giving
@@ -33,20 +34,20 @@ second.
      - One read of all SRAMs per depth tile leaves three write cycles in four;
        a two-entry fill buffer; ``mem_rsp_ready`` falls only when it is full.
      - bench runs ``workload`` (``tile_interval_cycles`` at 4 with a line every
-       cycle) and ``rsp_phase`` (returns in every phase of the read cycle)
+       cycle) and ``readphase`` (returns in every phase of the read cycle)
    * - D3
      - ``meta_ready`` low for 100 cycles let about 25 depth tiles finish and
        overflowed the reduction unit's buffer.
      - high
      - The reduction unit's record buffer is a third source of hold.
-     - bench run ``meta_stall``: long and short stretches of ``meta_ready`` low
+     - bench run ``metastall``: long and short stretches of ``meta_ready`` low
    * - D4
      - At three lanes a tile needs selects of two beats in one cycle, with no
        select SRAM for cycles 4 and 5.
      - medium
      - Each tile holds its 32 select bits for the depth tile. A 3-lane build
        is reviewed again before use.
-     - tile bench at the chosen ``LANES`` (4)
+     - tile bench at the chosen ``LANES`` (4); no 3-lane build was made
    * - D5
      - A core reset alone after a start cleared the core's last-seen toggle
        while the APB toggle stayed 1, giving a false start; an APB reset alone
@@ -54,7 +55,7 @@ second.
      - high
      - Each domain's reset reaches the other through a reset synchronizer
        that clears that side's end of every handshake.
-     - bench runs ``reset_core``, ``reset_apb`` and ``reset_both``
+     - bench runs ``corereset``, ``apbreset`` and ``resetmin``
    * - D6
      - With reads outstanding, a core reset and a new start let an old
        coefficient line be taken as metadata; registered valids were still 1
@@ -63,14 +64,14 @@ second.
      - The memory side drops outstanding returns on ``rst_n`` (integration
        rule, modelled by the bench). Valid and ready outputs are gated by the
        asynchronously asserted reset.
-     - bench run ``reset_core``: reset with reads outstanding, then a new pass
+     - bench run ``corereset``: reset with reads outstanding, then a new pass
    * - D7
      - A two-row SRAM block left about 810 horizontal tracks for about 1,380
        wires at its cut.
      - high
      - The broadcast is loaded once per depth tile, the reduction is a
        registered chain, and the SRAMs no longer block the spine (see D13).
-     - global-route overflow and congestion map of the first top placement
+     - global-route overflow of the top's placements and the nets across each cut (record R04: 2,505 nets cross the west cut)
    * - D8
      - SRAMs at the west end left a 40 um channel between the east tiles.
      - high
@@ -89,7 +90,7 @@ second.
      - high
      - Every top chain runs through its tile chain first and ends on a
        register in the west strip.
-     - func setup at SS on ``scan_out`` at sign-off
+     - func setup at SS on ``scan_out`` at the top's sign-off (not yet run: the top's chains are not stitched)
    * - D11
      - Even tiles compressed and odd tiles raw, with the write ports stalled
        until 256 tiles are queued: the 64-bit metadata writes need the raw
@@ -100,7 +101,7 @@ second.
        again into a line buffer before it commits the line. Only the tile
        index travels with a queue slot. Queue slots are reserved before plane
        reads are issued.
-     - bench run ``mixed`` (one-tile lines, raw neighbours) and the final
+     - bench runs ``random``, ``metastall`` and ``farline`` on the mixed case (one-tile lines, raw neighbours) and the final
        memory compare of every run
    * - D12
      - A tile was marked raw before its 2x2 range was written, so a reset
@@ -109,7 +110,7 @@ second.
      - high
      - A whole 16-tile line commits together: level-0 words, then 2x2 words,
        then entries. 2x2 records are computed from the level-0 records.
-     - bench runs ``meta_stall`` and ``reset_core`` (commit order checked by
+     - bench runs ``metastall`` and ``corereset`` (commit order checked by
        the metadata sink, final state after a rerun)
    * - D13
      - The plan turned the SRAMs by 90 degrees, which a FinFET process cannot
@@ -124,19 +125,19 @@ second.
      - high
      - The core copies the whole configuration when it takes the start and
        uses only the copy; only ``rst_n`` clears it.
-     - bench run ``reset_apb``: APB reset in mid-pass, final memory compare
+     - bench run ``apbreset``: APB reset in mid-pass, final memory compare
    * - D15
      - A START written during or just after a core reset was accepted and
        lost, and a counter read could wait for ever.
      - high
      - START and counter reads wait while the core is in reset as seen in the
        APB domain, and are issued afresh after it.
-     - bench run ``reset_core``: START while ``rst_n`` is low and in the first
+     - bench run ``corereset``: START while ``rst_n`` is low and in the first
        cycle after it
    * - D16
      - An ``apb_presetn`` pulse of 2.7 ns ended before the APB toggle was
        cleared, giving two false starts.
      - high
      - Each reset is held for at least two ``apb_pclk`` periods (10 ns).
-     - bench run ``reset_both``: each reset at its minimum length, no request
+     - bench run ``resetmin``: each reset at its minimum length, no request
        without a START
