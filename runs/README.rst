@@ -109,3 +109,13 @@ router's and the deck's markers outside the rules that stock blocks break.
      - not run
      - 80,487 (placed, flat)
      - r04_top_place.rst
+   * - R04-E
+     - top
+     - global route
+     - -396 (placed -177)
+     - -435,049
+     - 
+     - 14,072
+     - not run
+     - 
+     - r04_top_place.rst

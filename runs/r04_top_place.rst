@@ -42,6 +42,14 @@ propagated clocks. Overflow is the global router's final figure in tracks.
      - -623
      - -522
      - 15,218 (46 edges short)
+   * - E (commit 349e79e RTL)
+     - 53.1 x 69.7
+     - 8 um gaps after tile columns 1 and 4, each bit at its own height
+     - 585.1 x 188.5
+     - 51.4%
+     - -177
+     - -396
+     - 14,072 (22 edges short)
 
 Run A. The square tile left a 56 um spine, because the SRAM block's two 84 um
 rows set the die's height; the flat utilization was 48% against 52%. The worst
@@ -65,16 +73,29 @@ the 39 um spine together with the broadcast, and global routing overflowed by
 220,574 tracks; the tiles' broadcast inputs fell to -1,026 ps. The columns went
 back to the strips for run D.
 
-Run D is the state of this record. Its worst placed paths::
+Run D. Its worst placed paths::
 
     -622.93 u_pass.stage2_n[401]$_DFF_P_/D
     -539.92 u_queue.g_fill[0].entry[311]$_DFF_P_/D
     -536.76 u_tile_s0/in_planes[270]
 
-The pass-through still crosses the die in one cycle between the strips. The
-next step keeps each bit at its own height and puts the two stages in widened
-tile gaps near one quarter and three quarters of the width, so that no bit
-enters the spine. The fill-buffer path from the ``mem_rsp_data`` pins and the
+The pass-through still crossed the die in one cycle between the strips.
+
+Run E keeps each bit at its own height and puts the two stages in the gaps
+after tile columns 1 and 4, widened to 8 um, so that no bit enters the spine
+and the bus is cut into parts of about 126, 270 and 190 um. The pass-through
+left the list of failing paths, and placed setup went from -623 to -177 ps
+(TNS from -472 ns to -34 ns). Its worst placed paths::
+
+    -176.93 u_tile_n7/out_pop
+    -160.75 u_row_n.offset_q[23]$_DFFE_PP_/D
+    -132.29 u_queue.fill_ready$_DFF_P_/D
+    -132.02 u_mem.can_take$_DFF_P_/D
+
+``out_pop`` is the raw-port ready input fanned out along the row in the same
+cycle; the row controller's offset and base registers and the two ready
+decisions come next. After the tree and global route the worst slack is
+-396 ps, most of it the skew between the top's registers and the tiles. The fill-buffer path from the ``mem_rsp_data`` pins and the
 broadcast into the tiles need the top's clock tree balanced against the
 tiles' insertion delay, since about 390 ps of the miss was skew in run A.
 

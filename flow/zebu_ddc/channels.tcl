@@ -1,5 +1,7 @@
 # channels between macros and strips along the core's edges, in microns
 set tile_gap 4.0
+# the gaps after tile columns 1 and 4 hold the pass-through stages
+set pass_gap 8.0
 set tile_sram_gap 4.0
 set sram_face_gap 11.5
 set sram_back_gap 4.0

@@ -1,9 +1,12 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
-# Stage 1 of the pass-through bus stands in the west strip and stage 2 in the
-# east strip, each bit in the row nearest its port, in columns that fill
-# outwards from the core's edge. They are fixed before global placement, which
-# would else pull them towards the middle of the die.
+# The pass-through stages stand in the wide gaps after tile columns 1 and 4,
+# each bit in the row nearest its port, so that the bus keeps its bit order
+# and no bit enters the spine. The gaps split the bus into parts that fit
+# their time: 373 ps from the input budget to stage 1, a period between the
+# stages, 489 ps from stage 2 to the output budget. With the stages in the
+# west and east strips, the middle part missed by 400 to 600 ps. The columns
+# are fixed before global placement, which would else move them.
 
 # the register behind a port, past the inverter that a flop with only QN needs
 proc port_register {port_name} {
@@ -115,5 +118,7 @@ for {set bit 0} {$bit < 1200} {incr bit} {
   lappend pass_outputs "pass_out\[$bit\]"
 }
 
-place_column [strip_rows $core_lx [expr {$core_lx + $west_strip}]] $pass_inputs 0 $site_width $row_height
-place_column [strip_rows [expr {$core_ux - $east_strip}] $core_ux] $pass_outputs 1 $site_width $row_height
+set stage1_lx [expr {[lindex $tile_x 1] + $tile_width}]
+set stage2_lx [expr {[lindex $tile_x 4] + $tile_width}]
+place_column [strip_rows $stage1_lx [lindex $tile_x 2]] $pass_inputs 0 $site_width $row_height
+place_column [strip_rows $stage2_lx [lindex $tile_x 5]] $pass_outputs 0 $site_width $row_height

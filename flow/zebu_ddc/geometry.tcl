@@ -31,7 +31,7 @@ source [file join [file dirname [info script]] channels.tcl]
 
 # the row of macros sets the width; what is left goes two parts west, one part east
 set sram_block_width [expr {4 * $sram_width + 2 * $sram_face_gap + $sram_back_gap}]
-set macro_row_width [expr {8 * $tile_width + 6 * $tile_gap + 2 * $tile_sram_gap + $sram_block_width}]
+set macro_row_width [expr {8 * $tile_width + 4 * $tile_gap + 2 * $pass_gap + 2 * $tile_sram_gap + $sram_block_width}]
 set west_strip [on_grid [expr {($core_ux - $core_lx - $macro_row_width) * $west_share}] 0 $site_width]
 set east_strip [expr {$core_ux - $core_lx - $macro_row_width - $west_strip}]
 
@@ -44,7 +44,11 @@ for {set column 0} {$column < 8} {incr column} {
     set sram_block_x [on_grid [expr {$x + $tile_width + $tile_sram_gap}] $core_lx $site_width]
     set x [expr {$x + $tile_width + 2 * $tile_sram_gap + $sram_block_width}]
   } else {
-    set x [expr {$x + $tile_width + $tile_gap}]
+    if {$column == 1 || $column == 4} {
+      set x [expr {$x + $tile_width + $pass_gap}]
+    } else {
+      set x [expr {$x + $tile_width + $tile_gap}]
+    }
   }
 }
 set sram_x {}

@@ -46,7 +46,7 @@ set sram_height [expr {[$sram getHeight] / 1000.0}]
 
 # width: the macro row and the west and east strips
 set sram_block_width [expr {4 * $sram_width + 2 * $sram_face_gap + $sram_back_gap}]
-set macro_row_width [expr {8 * $tile_width + 6 * $tile_gap + 2 * $tile_sram_gap + $sram_block_width}]
+set macro_row_width [expr {8 * $tile_width + 4 * $tile_gap + 2 * $pass_gap + 2 * $tile_sram_gap + $sram_block_width}]
 set width [expr {ceil(($macro_row_width + $west_strip_least + $east_strip_least) / $site_width) * $site_width}]
 
 # height: the flat target, but no less than the two SRAM rows with their channel,
