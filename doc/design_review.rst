@@ -6,7 +6,7 @@ and again later by a second reading. Each row is a fault that was shown with a
 concrete case, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named as in the verification document; each
 has been run and passes unless the row says otherwise. Rows D1 to D10 come from the first review, D11 to D16 from the
-second.
+second, and D17 from the first placement of the top.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +141,13 @@ second.
      - Each reset is held for at least two ``apb_pclk`` periods (10 ns).
      - bench run ``resetmin``: each reset at its minimum length, no request
        without a START
+   * - D17
+     - With stage 1 in the west strip and stage 2 in the east strip, each
+       pass-through bit crossed 560 um in one cycle and missed setup by 400
+       to 770 ps at the first placements.
+     - high
+     - The stages stand in 8 um gaps after tile columns 1 and 4, each bit at
+       its port's height, which cuts the bus into parts of about 126, 270
+       and 190 um.
+     - top placement record R04, run E (pass-through off the failing paths);
+       bench ``workload`` (``pass_latency_cycles`` 2)

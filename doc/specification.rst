@@ -373,7 +373,7 @@ port has a minimum of 0, because the top's fastest clock-to-output (about
 Floorplan
 ---------
 
-The top is 577.2 x 188.5 um (core 575.0 x 186.3 um, 3.06:1). Two rows of
+The top is 585.1 x 188.5 um (core 583.0 x 186.3 um, 3.10:1). Two rows of
 eight tiles stand around a spine of top logic, the north row ``u_tile_n0`` to
 ``u_tile_n7`` west to east in R0 and the south row mirrored about the x axis
 (MX). The eight SRAMs keep legal orientations (R0, R180, MX, MY), because
@@ -394,6 +394,9 @@ row and select SRAMs in the south row, each pair with its pins facing a shared
    * - tile gaps, tile to SRAM
      - 4 um
      - repeaters
+   * - gaps after tile columns 1 and 4
+     - 8 um
+     - pass-through stage 1 and stage 2, each bit in the row nearest its port
    * - SRAM block
      - 4 x 16.72 um wide, 2 x 84 um high
      - the eight SRAMs, 10 um between the rows
@@ -402,10 +405,10 @@ row and select SRAMs in the south row, each pair with its pins facing a shared
      - walker, queue control, broadcast, reduction chain, row control
    * - west strip
      - 16 um
-     - memory, metadata and APB interface registers, pass-through stage 1
+     - memory, metadata and APB interface registers
    * - east strip
      - 8 um
-     - pass-through stage 2
+     - ``pass_out`` buffers
    * - north and south strips
      - 4 um
      - port buffers
@@ -414,8 +417,8 @@ The outline follows from the measured areas. The macro row (eight tiles, the
 SRAM block and their gaps) sets the width. The SRAM block's two 84 um rows set
 the height, and the tile's core is made 1.32 times as high as wide so that the
 tile rows fill most of it. With the placed cells of both levels and the SRAMs
-(10,028 um2 of top cells and taps, 16 x 2,205 um2 of tiles, 11,236 um2 of SRAM)
-the flat utilization is 52.8%, against 47.9% from the synthesized areas. The
+(9,279 um2 of top cells and taps, 16 x 2,205 um2 of tiles, 11,236 um2 of SRAM)
+the flat utilization is 51.4%, against 47.3% from the synthesized areas. The
 first placement, with square tiles of 60.9 um, gave 639 x 188 um and 48.1%,
 since the tile rows then left a 56 um spine.
 
@@ -426,3 +429,10 @@ s<t>; every other port but ``pass_out`` is on the west edge, with ``clk`` at
 the spine. The tile's grid uses M1 to M5 with its supply pins on M5; the top's
 M6 and M7 straps run over the whole die with macro grids to the tiles and
 SRAMs.
+
+The pass-through stages stand where the bus's 585 um splits into parts that
+fit their time: stage 1 about 126 um from the west edge, since the input
+budget leaves 373 ps, and stage 2 about 190 um from the east edge, since the
+output budget leaves 489 ps; a whole period lies between them. Each bit stays
+at the height of its port, so the bus crosses the tile rows on M6 and never
+enters the spine.
