@@ -42,7 +42,7 @@ propagated clocks. Overflow is the global router's final figure in tracks.
      - -623
      - -522
      - 15,218 (46 edges short)
-   * - E (commit 349e79e RTL)
+   * - E (commit 470e999)
      - 53.1 x 69.7
      - 8 um gaps after tile columns 1 and 4, each bit at its own height
      - 585.1 x 188.5
