@@ -310,6 +310,27 @@ module zebu_ddc (
   logic [511:0] tile_range;
   logic [31:0]  tile_scan_out;
 
+  // A depth is never above 1.0, so its FP32 sign bit and top exponent bit are
+  // 0. They are tied here rather than taken from the tiles, whose views give
+  // constant pins no timing arc.
+  logic [1279:0] tile_data_n;
+  logic [1279:0] tile_data_s;
+  logic [511:0]  tile_range_raw;
+
+  for (genvar n = 0; n < 32; n++) begin : g_sample_bits
+    assign raw_n_data[40*n +: 30] = tile_data_n[40*n +: 30];
+    assign raw_n_data[40*n + 30 +: 2] = 2'b00;
+    assign raw_n_data[40*n + 32 +: 8] = tile_data_n[40*n + 32 +: 8];
+    assign raw_s_data[40*n +: 30] = tile_data_s[40*n +: 30];
+    assign raw_s_data[40*n + 30 +: 2] = 2'b00;
+    assign raw_s_data[40*n + 32 +: 8] = tile_data_s[40*n + 32 +: 8];
+  end
+
+  for (genvar h = 0; h < 32; h++) begin : g_range_bits
+    assign tile_range[16*h +: 14] = tile_range_raw[16*h +: 14];
+    assign tile_range[16*h + 14 +: 2] = 2'b00;
+  end
+
   // reset to the tiles through two register levels, one for each column pair
   // and one beside each tile, since one net across the die missed the clock
   (* keep *) logic [3:0]  tile_pair_rst_n;
@@ -335,10 +356,10 @@ module zebu_ddc (
     .in_planes(planes_west),
     .in_sel(tile_sel[31:0]),
     .out_pop(pop_north),
-    .out_data(raw_n_data[159:0]),
+    .out_data(tile_data_n[159:0]),
     .range_valid(range_valid[0]),
-    .range_min(tile_range[15:0]),
-    .range_max(tile_range[31:16]),
+    .range_min(tile_range_raw[15:0]),
+    .range_max(tile_range_raw[31:16]),
     .scan_en(scan_en),
     .scan_in(scan_in[1:0]),
     .scan_out(tile_scan_out[1:0])
@@ -354,10 +375,10 @@ module zebu_ddc (
     .in_planes(planes_west),
     .in_sel(tile_sel[63:32]),
     .out_pop(pop_north),
-    .out_data(raw_n_data[319:160]),
+    .out_data(tile_data_n[319:160]),
     .range_valid(range_valid[1]),
-    .range_min(tile_range[47:32]),
-    .range_max(tile_range[63:48]),
+    .range_min(tile_range_raw[47:32]),
+    .range_max(tile_range_raw[63:48]),
     .scan_en(scan_en),
     .scan_in(scan_in[3:2]),
     .scan_out(tile_scan_out[3:2])
@@ -373,10 +394,10 @@ module zebu_ddc (
     .in_planes(planes_west),
     .in_sel(tile_sel[95:64]),
     .out_pop(pop_north),
-    .out_data(raw_n_data[479:320]),
+    .out_data(tile_data_n[479:320]),
     .range_valid(range_valid[2]),
-    .range_min(tile_range[79:64]),
-    .range_max(tile_range[95:80]),
+    .range_min(tile_range_raw[79:64]),
+    .range_max(tile_range_raw[95:80]),
     .scan_en(scan_en),
     .scan_in(scan_in[5:4]),
     .scan_out(tile_scan_out[5:4])
@@ -392,10 +413,10 @@ module zebu_ddc (
     .in_planes(planes_west),
     .in_sel(tile_sel[127:96]),
     .out_pop(pop_north),
-    .out_data(raw_n_data[639:480]),
+    .out_data(tile_data_n[639:480]),
     .range_valid(range_valid[3]),
-    .range_min(tile_range[111:96]),
-    .range_max(tile_range[127:112]),
+    .range_min(tile_range_raw[111:96]),
+    .range_max(tile_range_raw[127:112]),
     .scan_en(scan_en),
     .scan_in(scan_in[7:6]),
     .scan_out(tile_scan_out[7:6])
@@ -411,10 +432,10 @@ module zebu_ddc (
     .in_planes(planes_east),
     .in_sel(tile_sel[159:128]),
     .out_pop(pop_north),
-    .out_data(raw_n_data[799:640]),
+    .out_data(tile_data_n[799:640]),
     .range_valid(range_valid[4]),
-    .range_min(tile_range[143:128]),
-    .range_max(tile_range[159:144]),
+    .range_min(tile_range_raw[143:128]),
+    .range_max(tile_range_raw[159:144]),
     .scan_en(scan_en),
     .scan_in(scan_in[9:8]),
     .scan_out(tile_scan_out[9:8])
@@ -430,10 +451,10 @@ module zebu_ddc (
     .in_planes(planes_east),
     .in_sel(tile_sel[191:160]),
     .out_pop(pop_north),
-    .out_data(raw_n_data[959:800]),
+    .out_data(tile_data_n[959:800]),
     .range_valid(range_valid[5]),
-    .range_min(tile_range[175:160]),
-    .range_max(tile_range[191:176]),
+    .range_min(tile_range_raw[175:160]),
+    .range_max(tile_range_raw[191:176]),
     .scan_en(scan_en),
     .scan_in(scan_in[11:10]),
     .scan_out(tile_scan_out[11:10])
@@ -449,10 +470,10 @@ module zebu_ddc (
     .in_planes(planes_east),
     .in_sel(tile_sel[223:192]),
     .out_pop(pop_north),
-    .out_data(raw_n_data[1119:960]),
+    .out_data(tile_data_n[1119:960]),
     .range_valid(range_valid[6]),
-    .range_min(tile_range[207:192]),
-    .range_max(tile_range[223:208]),
+    .range_min(tile_range_raw[207:192]),
+    .range_max(tile_range_raw[223:208]),
     .scan_en(scan_en),
     .scan_in(scan_in[13:12]),
     .scan_out(tile_scan_out[13:12])
@@ -468,10 +489,10 @@ module zebu_ddc (
     .in_planes(planes_east),
     .in_sel(tile_sel[255:224]),
     .out_pop(pop_north),
-    .out_data(raw_n_data[1279:1120]),
+    .out_data(tile_data_n[1279:1120]),
     .range_valid(range_valid[7]),
-    .range_min(tile_range[239:224]),
-    .range_max(tile_range[255:240]),
+    .range_min(tile_range_raw[239:224]),
+    .range_max(tile_range_raw[255:240]),
     .scan_en(scan_en),
     .scan_in(scan_in[15:14]),
     .scan_out(tile_scan_out[15:14])
@@ -487,10 +508,10 @@ module zebu_ddc (
     .in_planes(planes_west),
     .in_sel(tile_sel[287:256]),
     .out_pop(pop_south),
-    .out_data(raw_s_data[159:0]),
+    .out_data(tile_data_s[159:0]),
     .range_valid(range_valid[8]),
-    .range_min(tile_range[271:256]),
-    .range_max(tile_range[287:272]),
+    .range_min(tile_range_raw[271:256]),
+    .range_max(tile_range_raw[287:272]),
     .scan_en(scan_en),
     .scan_in(scan_in[17:16]),
     .scan_out(tile_scan_out[17:16])
@@ -506,10 +527,10 @@ module zebu_ddc (
     .in_planes(planes_west),
     .in_sel(tile_sel[319:288]),
     .out_pop(pop_south),
-    .out_data(raw_s_data[319:160]),
+    .out_data(tile_data_s[319:160]),
     .range_valid(range_valid[9]),
-    .range_min(tile_range[303:288]),
-    .range_max(tile_range[319:304]),
+    .range_min(tile_range_raw[303:288]),
+    .range_max(tile_range_raw[319:304]),
     .scan_en(scan_en),
     .scan_in(scan_in[19:18]),
     .scan_out(tile_scan_out[19:18])
@@ -525,10 +546,10 @@ module zebu_ddc (
     .in_planes(planes_west),
     .in_sel(tile_sel[351:320]),
     .out_pop(pop_south),
-    .out_data(raw_s_data[479:320]),
+    .out_data(tile_data_s[479:320]),
     .range_valid(range_valid[10]),
-    .range_min(tile_range[335:320]),
-    .range_max(tile_range[351:336]),
+    .range_min(tile_range_raw[335:320]),
+    .range_max(tile_range_raw[351:336]),
     .scan_en(scan_en),
     .scan_in(scan_in[21:20]),
     .scan_out(tile_scan_out[21:20])
@@ -544,10 +565,10 @@ module zebu_ddc (
     .in_planes(planes_west),
     .in_sel(tile_sel[383:352]),
     .out_pop(pop_south),
-    .out_data(raw_s_data[639:480]),
+    .out_data(tile_data_s[639:480]),
     .range_valid(range_valid[11]),
-    .range_min(tile_range[367:352]),
-    .range_max(tile_range[383:368]),
+    .range_min(tile_range_raw[367:352]),
+    .range_max(tile_range_raw[383:368]),
     .scan_en(scan_en),
     .scan_in(scan_in[23:22]),
     .scan_out(tile_scan_out[23:22])
@@ -563,10 +584,10 @@ module zebu_ddc (
     .in_planes(planes_east),
     .in_sel(tile_sel[415:384]),
     .out_pop(pop_south),
-    .out_data(raw_s_data[799:640]),
+    .out_data(tile_data_s[799:640]),
     .range_valid(range_valid[12]),
-    .range_min(tile_range[399:384]),
-    .range_max(tile_range[415:400]),
+    .range_min(tile_range_raw[399:384]),
+    .range_max(tile_range_raw[415:400]),
     .scan_en(scan_en),
     .scan_in(scan_in[25:24]),
     .scan_out(tile_scan_out[25:24])
@@ -582,10 +603,10 @@ module zebu_ddc (
     .in_planes(planes_east),
     .in_sel(tile_sel[447:416]),
     .out_pop(pop_south),
-    .out_data(raw_s_data[959:800]),
+    .out_data(tile_data_s[959:800]),
     .range_valid(range_valid[13]),
-    .range_min(tile_range[431:416]),
-    .range_max(tile_range[447:432]),
+    .range_min(tile_range_raw[431:416]),
+    .range_max(tile_range_raw[447:432]),
     .scan_en(scan_en),
     .scan_in(scan_in[27:26]),
     .scan_out(tile_scan_out[27:26])
@@ -601,10 +622,10 @@ module zebu_ddc (
     .in_planes(planes_east),
     .in_sel(tile_sel[479:448]),
     .out_pop(pop_south),
-    .out_data(raw_s_data[1119:960]),
+    .out_data(tile_data_s[1119:960]),
     .range_valid(range_valid[14]),
-    .range_min(tile_range[463:448]),
-    .range_max(tile_range[479:464]),
+    .range_min(tile_range_raw[463:448]),
+    .range_max(tile_range_raw[479:464]),
     .scan_en(scan_en),
     .scan_in(scan_in[29:28]),
     .scan_out(tile_scan_out[29:28])
@@ -620,10 +641,10 @@ module zebu_ddc (
     .in_planes(planes_east),
     .in_sel(tile_sel[511:480]),
     .out_pop(pop_south),
-    .out_data(raw_s_data[1279:1120]),
+    .out_data(tile_data_s[1279:1120]),
     .range_valid(range_valid[15]),
-    .range_min(tile_range[495:480]),
-    .range_max(tile_range[511:496]),
+    .range_min(tile_range_raw[495:480]),
+    .range_max(tile_range_raw[511:496]),
     .scan_en(scan_en),
     .scan_in(scan_in[31:30]),
     .scan_out(tile_scan_out[31:30])
