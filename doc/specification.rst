@@ -182,7 +182,8 @@ of the south row pixel (t, 2k+1), one sample per lane. Each tile holds its 32
 select bits and the four planes for the depth tile.
 
 The reduction unit combines the 16 partial ranges of a depth tile in a
-registered chain. For each line with work it reads the metadata line and the
+registered chain of four stages, one merge level each (16 to 8, 4, 2 and 1).
+For each line with work it reads the metadata line and the
 level-0 range line again into a line buffer, so that the words it writes carry
 the values of the raw neighbours. It commits a line once the line buffer is
 present and every evaluated tile of the line has been accepted on both raw

@@ -186,3 +186,27 @@ interface can catch them:
 - one bit of the APB read data register inverted after the access has
   completed: ``apb_prdata`` is defined only while ``apb_pready`` is 1, and the
   mutant changes it only while ``apb_pready`` is 0.
+
+Tile testbench
+--------------
+
+``ddc_tile_tb`` tests one evaluation tile against vectors that the model's
+generator writes into ``tests/cases/tile/``. It drives loads, hold and pops as
+the top would, predicts every push from the advancing edges, and checks each
+head of the output stage and each partial range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - plusargs
+     - checks
+   * - ``+test=stream +row=0 +col=0``, ``+test=stream +row=1 +col=7``
+     - one depth tile every four cycles, pops in every cycle, first push at
+       the seventh advancing edge after the load
+   * - ``+test=random +row=0 +col=3 +seed=1``, ``+test=random +row=1 +col=6 +seed=2``
+     - random hold and pops, the output stage kept full for long stretches
+   * - ``+test=reset +row=1 +col=2 +seed=3``
+     - a synchronous reset in mid-stream and a load in the first cycle after it
+   * - ``+test=sweep +seed=4``
+     - all 16 tile positions
