@@ -119,3 +119,13 @@ router's and the deck's markers outside the rules that stock blocks break.
      - not run
      - 
      - r04_top_place.rst
+   * - R04-F
+     - top (clean build)
+     - placement
+     - -246 (placed)
+     - -57,618
+     - +31.8 (placed)
+     - 
+     - not run
+     - 
+     - r04_top_place.rst

@@ -50,6 +50,14 @@ propagated clocks. Overflow is the global router's final figure in tracks.
      - -177
      - -396
      - 14,072 (22 edges short)
+   * - F (clean build, commit 39fa654)
+     - 53.1 x 69.7
+     - as E
+     - 585.1 x 188.5
+     - 51.5%
+     - -246
+     - not run
+     - not run
 
 Run A. The square tile left a 56 um spine, because the SRAM block's two 84 um
 rows set the die's height; the flat utilization was 48% against 52%. The worst
@@ -98,5 +106,18 @@ decisions come next. After the tree and global route the worst slack is
 -396 ps, most of it the skew between the top's registers and the tiles. The fill-buffer path from the ``mem_rsp_data`` pins and the
 broadcast into the tiles need the top's clock tree balanced against the
 tiles' insertion delay, since about 390 ps of the miss was skew in run A.
+
+Run F is the build that continuous integration makes from a clean checkout
+of commit 39fa654 with 8 threads, after the top began to tie its constant
+sample bits itself. Its worst placed paths::
+
+    -246.19 u_row_s.offset_q[22]$_DFFE_PP_/D
+    -223.07 u_reduce.meta_data_n[57]$_DFFE_PP_/D
+
+Synthesis reports that it misses one path by far, from ``apb_presetn``
+through the APB reset synchronizer's test bypass, and relaxes every other
+path to match, which leaves the row controllers' offset and the reduction
+unit's commit adders as slow ripple adders. That path is held off in ``func``
+by ``scan_mode``; the next run gives synthesis the case analysis it needs.
 
 Not run: detailed routing, sign-off of the top, IR drop.
