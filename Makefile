@@ -193,7 +193,7 @@ ci-model:
 	python3 tests/cases/gen_cases.py > build/gen_cases.log
 	git diff --exit-code --stat -- tests/cases
 
-ci-function:
+ci-function: reset-x reset-x-bad
 	signoff run signoff/ddc_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function
 	signoff run signoff/zebu_ddc.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
@@ -206,3 +206,18 @@ ci-top: tile-views top-place top-floorplan-check
 	signoff run signoff/zebu_ddc.toml --early build/zebu_ddc/zebu_ddc_placed.def --out build/ci/top_early
 
 include flow/zebu_ddc/top.mk
+
+# four-state simulation: no control output unknown after reset, and the same
+# run seen to fail on a copy whose APB ready register has lost its reset
+DESIGN_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: reset-x reset-x-bad
+reset-x:
+	tools/reset_x.sh build/reset_x $(DESIGN_RTL) tb/reset_x_tb.sv
+
+reset-x-bad:
+	mkdir -p build/reset_x_bad
+	grep -v "      ready_q <= 1'b0;" rtl/apb_regs.sv > build/reset_x_bad/apb_regs.sv
+	if tools/reset_x.sh build/reset_x_bad $(subst rtl/apb_regs.sv,build/reset_x_bad/apb_regs.sv,$(DESIGN_RTL)) tb/reset_x_tb.sv; \
+	then echo "reset check missed an unknown ready"; exit 1; fi
+	@echo "reset check: the damaged copy was caught"
