@@ -6,10 +6,12 @@ file mkdir [file dirname $netlist] $reports
 # slow corner libraries, then the macros' views
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libs {}
-foreach group {INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz
-               AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz
-               SEQ_RVT_SS_nldm_220123.lib} {
-  lappend libs $lib_dir/asap7sc7p5t_$group
+foreach flavour {R L} {
+  foreach group {INVBUF_%sVT_SS_nldm_220122.lib.gz SIMPLE_%sVT_SS_nldm_211120.lib.gz
+                 AO_%sVT_SS_nldm_211120.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
+                 SEQ_%sVT_SS_nldm_220123.lib} {
+    lappend libs $lib_dir/asap7sc7p5t_[string map [list %s $flavour] $group]
+  }
 }
 lappend libs $tile_lib $lib_dir/fakeram_256x128.lib
 read_liberty $libs
@@ -30,6 +32,16 @@ set_design_rules -same_polarity
 # the tile is built by its own flow and enters as its Liberty view
 read_rtl -top zebu_ddc -ignore_assertions -blackbox ddc_tile {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
+
+# Synthesis only: its layout estimate ignores the maximum delays on the reset
+# ports and between the two clocks, judges those short paths missed by far and
+# then relaxes every path of the core clock. Layout times them as constrained.
+set_false_path -from [get_ports {rst_n apb_presetn}]
+set_false_path -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_false_path -from [get_clocks apb_pclk] -to [get_clocks clk]
+
+# a late derate 5% over that of layout, for the wires along the spine
+set_timing_derate -late 1.10
 
 synthesize -effort high -stages $reports/stages
 write_netlist $netlist

@@ -1,4 +1,4 @@
 # synthesis of the top, with the tile's Liberty view and the SRAMs as macros
 
 # $(call synthesize_top,SDC,NETLIST,REPORTS,TILE_LIB,SOURCES)
-synthesize_top = FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS) tools/synth_top.tcl $(1) $(2) $(3) $(THREADS) $(4) $(5) > $(3)/synthesis.log 2>&1 || (tail -30 $(3)/synthesis.log; false)
+synthesize_top = SIGNOFF_MODE=func FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS) tools/synth_top.tcl $(1) $(2) $(3) $(THREADS) $(4) $(5) > $(3)/synthesis.log 2>&1 || (tail -30 $(3)/synthesis.log; false)
