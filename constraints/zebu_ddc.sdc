@@ -1,9 +1,14 @@
+# modes: func and shift for sign-off, and the flow's own run when no mode is given,
+# which leaves the test pins free so that the shift paths get hold repair
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } else {
-  set mode func
+  set mode flow
+}
+if {$mode ni {func shift flow}} {
+  error "unknown mode $mode"
 }
 
 # clocks
@@ -31,10 +36,14 @@ if {$mode eq "shift"} {
   # shift: every chain moves one bit a cycle from scan_in to scan_out
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_mode]
-} else {
+} elseif {$mode eq "func"} {
   # functional use: scan logic idle
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
+} else {
+  # The flow's run times both uses at the core period. The test pins are static
+  # in func and have 10 ns in shift, so only their hold is repaired here.
+  set_false_path -setup -from [get_ports {scan_en scan_mode scan_in[*]}]
 }
 
 # ports
@@ -93,7 +102,7 @@ constrain_ports $core_outside $other_inputs 489 $other_outputs 489
 constrain_ports $apb_outside $apb_inputs 2000 $apb_outputs 2000
 
 # crossings
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set crossing_bound $core_period
 
   # From apb_pclk to clk cross the start toggle, the snapshot request and the
@@ -129,5 +138,5 @@ if {$mode eq "func"} {
 
   # scan_in reaches only the tiles' scan inputs, whose flops take their functional
   # data while scan_en is 0; the shift mode times these paths.
-  set_false_path -from [get_ports {scan_in[*]}] -to [get_pins {u_tile_*/scan_in[*]}]
+  set_false_path -from [get_ports {scan_in[*]}] -through [get_pins {u_tile_*/scan_in[*]}]
 }

@@ -102,6 +102,8 @@ proc place_column {rows port_names from_east site_width row_height} {
       $inst setLocation [expr {round($x * [[ord::get_db_block] getDbUnitsPerMicron])}] \
         [expr {round($y * [[ord::get_db_block] getDbUnitsPerMicron])}]
       $inst setPlacementStatus FIRM
+      puts $::sites [format "%s\t%d\t%d\t%.3f\t%.3f" [$inst getName] [regexp -inline {\d+} $port_name] \
+        [expr {[string match pass_out* $port_name] ? 2 : 1}] $x $y]
       set placed 1
       break
     }
@@ -118,7 +120,12 @@ for {set bit 0} {$bit < 1200} {incr bit} {
   lappend pass_outputs "pass_out\[$bit\]"
 }
 
+# the sites, for the bit-slice figure after routing
+set sites [open $::env(RESULTS_DIR)/slice_sites.tsv w]
+puts $sites "instance\tlane\tstage\tx_um\ty_um"
+
 set stage1_lx [expr {[lindex $tile_x 1] + $tile_width}]
 set stage2_lx [expr {[lindex $tile_x 4] + $tile_width}]
 place_column [strip_rows $stage1_lx [lindex $tile_x 2]] $pass_inputs 0 $site_width $row_height
 place_column [strip_rows $stage2_lx [lindex $tile_x 5]] $pass_outputs 0 $site_width $row_height
+close $sites

@@ -6,6 +6,7 @@ export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
 export SDC_FILE = constraints/zebu_ddc.sdc
 
 # libraries; the SRAMs have a typical view only, which serves both corners
+export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
 export CORNERS = slow fast
 TILE_VIEWS ?= build/ddc_tile/views
@@ -18,6 +19,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/ddc_tile_fast.lib $(S
 # floorplan
 include build/zebu_ddc/outline.mk
 export FOOTPRINT_TCL = flow/zebu_ddc/pins.tcl
+export POST_FLOORPLAN_TCL = flow/zebu_ddc/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/zebu_ddc/macros.tcl
 # rows reach into the 4 um gaps between tiles, which then hold repeaters for
 # the buses that cross the tile rows
@@ -29,8 +31,13 @@ export POST_PDN_TCL = flow/zebu_ddc/columns.tcl
 # placement
 export LAYER_PARASITICS_FILE = flow/zebu_ddc/parasitics.tcl
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = flow/zebu_ddc/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/zebu_ddc/place_repair.tcl
 
 # clock tree
+# The tree's skew is bounded, since the tree builder would else spend it on
+# data paths, and the port budgets count from the mean arrival.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/zebu_ddc/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)
@@ -40,5 +47,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/zebu_ddc/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# the first global route is read as the placement left it
-export SKIP_INCREMENTAL_REPAIR = 1
+# repair on the global routes: the placement's estimate of the long buses along
+# the spine and across the tile rows is far from their routes
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# GDS: the tile's own layout goes in; the SRAM model has no layout
+TILE_GDS ?= build/ddc_tile/results/asap7/ddc_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)

@@ -1,6 +1,6 @@
 # setup and hold at the slow corner on placement parasitics, ideal clocks before the tree
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*] {
+foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib* $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*] {
   if {![string match *DFFHQNV* $lib] && ![string match *DFFHQNH2V* $lib]} {
     read_liberty $lib
   }

@@ -24,9 +24,10 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_SCRIPTS = flow/zebu_ddc/channels.tcl flow/zebu_ddc/geometry.tcl flow/zebu_ddc/pins.tcl \
   flow/zebu_ddc/macros.tcl flow/zebu_ddc/pdn.tcl flow/zebu_ddc/columns.tcl flow/zebu_ddc/parasitics.tcl \
-  flow/zebu_ddc/post_cts.tcl flow/zebu_ddc/fastroute.tcl
+  flow/zebu_ddc/post_cts.tcl flow/zebu_ddc/fastroute.tcl flow/zebu_ddc/scan_swap.tcl \
+  flow/zebu_ddc/scan_stitch.tcl flow/zebu_ddc/place_repair.tcl
 
-.PHONY: top-synth top-floorplan top-place top-grt top-pictures top-cuts top-floorplan-check
+.PHONY: top-synth top-floorplan top-place top-grt top-route top-final top-pictures top-cuts top-floorplan-check
 
 top-synth: $(TOP_NETLIST) $(TOP_BUILD)/outline.mk
 
@@ -35,6 +36,10 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/zebu_ddc_placed_timing.txt
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+top-final: $(TOP_RESULTS)/6_final.gds
 
 top-pictures: $(TOP_BUILD)/zebu_ddc_placed.png $(TOP_BUILD)/zebu_ddc_rudy.png
 
@@ -59,14 +64,17 @@ $(TOP_BUILD)/outline.mk: $(TOP_NETLIST) $(TILE_VIEWS)/ddc_tile.lef flow/zebu_ddc
 	$(call layout_script,flow/zebu_ddc/outline.tcl,$(TOP_BUILD)/outline.log)
 	grep outline: $(TOP_BUILD)/outline.log
 
-# the stock flow takes the netlist as it stands
+# The stock flow takes the netlist as it stands. Its database of the netlist is
+# removed with each new copy, since the copies count as old to the stock flow.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(TOP_RESULTS)
 	cp $< $@
+	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
 
 $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	mkdir -p $(TOP_RESULTS)
 	cp $< $@
+	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
 
 # floorplan, pins, macros, power grid, pass-through columns
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
@@ -81,6 +89,18 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG)
 	$(TOP_FLOW) clean_cts clean_route
 	$(TOP_FLOW) grt
+
+# detailed route and filler cells
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG)
+	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) route
+
+# extraction, final report, GDS with the tiles' layout merged
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TILE_DEF:.def=.gds)
+	$(TOP_FLOW) clean_finish
+	$(TOP_FLOW) finish
+
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.v: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_BUILD)/zebu_ddc_placed_timing.txt: $(TOP_RESULTS)/3_place.odb flow/zebu_ddc/placed_timing.tcl
 	SIGNOFF_MODE=func ODB=$< SDC=$(TOP_SDC) REPORT=$@ PARASITICS=-placement TILE_VIEWS=$(TILE_VIEWS) \
