@@ -56,14 +56,17 @@ $(TILE_BUILD)/outline.mk: $(TILE_NETLIST) flow/ddc_tile/outline.tcl
 	$(call layout_script,flow/ddc_tile/outline.tcl,$(TILE_BUILD)/outline.log)
 	grep outline: $(TILE_BUILD)/outline.log
 
-# the stock flow takes the netlist as it stands
+# The stock flow takes the netlist as it stands. Its database of the netlist is
+# removed with each new copy, since the copies count as old to the stock flow.
 $(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
 	mkdir -p $(TILE_RESULTS)
 	cp $< $@
+	rm -f $(TILE_RESULTS)/1_synth.odb $(TILE_RESULTS)/1_synth.sdc
 
 $(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
 	mkdir -p $(TILE_RESULTS)
 	cp $< $@
+	rm -f $(TILE_RESULTS)/1_synth.odb $(TILE_RESULTS)/1_synth.sdc
 
 # floorplan, pins, scan flops, taps, power grid
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc \
@@ -200,12 +203,15 @@ ci-function: reset-x reset-x-bad
 ci-tile: tile-place tile-place-checks tile-place-checks-bad tile-place-equiv tile-floorplan-check
 	signoff run signoff/ddc_tile.toml --early $(TILE_BUILD)/ddc_tile_placed.def --out build/ci/tile_early
 
-# the top needs the routed tile's views, then runs through placement
-ci-top: tile-views top-place top-floorplan-check
+# the top needs the routed tile's views, then runs through placement; the routed
+# tile also serves the scan shift and bit-slice checks
+ci-top: tile-views top-place top-floorplan-check scan-shift-tile scan-shift-tile-bad slice-figure-tile slice-figure-bad
 	TILE_DEF=$(TILE_RESULTS)/6_final.def TOP_DEF=build/zebu_ddc/zebu_ddc_placed.def TILE_VIEWS=$(TILE_VIEWS) checks/floorplan_bad.sh
 	signoff run signoff/zebu_ddc.toml --early build/zebu_ddc/zebu_ddc_placed.def --out build/ci/top_early
 
 include flow/zebu_ddc/top.mk
+include checks/scan_shift.mk
+include checks/flat_timing.mk
 
 # four-state simulation: no control output unknown after reset, and the same
 # run seen to fail on a copy whose APB ready register has lost its reset
@@ -221,3 +227,26 @@ reset-x-bad:
 	if tools/reset_x.sh build/reset_x_bad $(subst rtl/apb_regs.sv,build/reset_x_bad/apb_regs.sv,$(DESIGN_RTL)) tb/reset_x_tb.sv; \
 	then echo "reset check missed an unknown ready"; exit 1; fi
 	@echo "reset check: the damaged copy was caught"
+
+# Sign-off: both levels to GDS, the sign-off command on each level, whole, and the
+# project's own checks. Every step runs, and the target fails if any step failed.
+OWN_CHECKS = scan-shift-tile scan-shift-top flat-timing slice-figure-tile slice-figure-top reset-x \
+  tile-final-check top-final-check
+
+.PHONY: signoff tile-final-check top-final-check
+signoff: tile-views top-final
+	status=0; \
+	signoff run signoff/ddc_tile.toml || status=1; \
+	signoff run signoff/zebu_ddc.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
+	exit $$status
+
+# floorplan, SLVT and scan targets on the final layouts
+tile-final-check: $(TILE_RESULTS)/6_final.def
+	python3 checks/floorplan.py --level tile --def $< --config $(TILE_CONFIG) > $(TILE_BUILD)/final_check.txt; \
+	s=$$?; cat $(TILE_BUILD)/final_check.txt; exit $$s
+
+top-final-check: $(TOP_RESULTS)/6_final.def
+	python3 checks/floorplan.py --level top --def $< --config $(TOP_CONFIG) --tile-def $(TILE_RESULTS)/6_final.def \
+	  --var TILE_VIEWS=$(TILE_VIEWS) --var PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 > $(TOP_BUILD)/final_check.txt; \
+	s=$$?; cat $(TOP_BUILD)/final_check.txt; exit $$s
