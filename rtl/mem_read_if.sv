@@ -93,11 +93,17 @@ module mem_read_if (
     end
   end
 
-  // tag queue
+  // tag queue; both steps come from the register, and the late return only selects
+  logic [5:0] tag_up;
+  logic [5:0] tag_down;
+
+  assign tag_up = tag_count + 1'b1;
+  assign tag_down = tag_count - 1'b1;
+
   always_comb begin
     case ({take, returned})
-      2'b10: tag_next = tag_count + 1'b1;
-      2'b01: tag_next = tag_count - 1'b1;
+      2'b10: tag_next = tag_up;
+      2'b01: tag_next = tag_down;
       default: tag_next = tag_count;
     endcase
   end
