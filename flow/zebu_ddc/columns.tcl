@@ -121,11 +121,11 @@ for {set bit 0} {$bit < 1200} {incr bit} {
 }
 
 # the sites, for the bit-slice figure after routing
-set sites [open $::env(RESULTS_DIR)/slice_sites.tsv w]
-puts $sites "instance\tlane\tstage\tx_um\ty_um"
+set ::sites [open $::env(RESULTS_DIR)/slice_sites.tsv w]
+puts $::sites "instance\tlane\tstage\tx_um\ty_um"
 
 set stage1_lx [expr {[lindex $tile_x 1] + $tile_width}]
 set stage2_lx [expr {[lindex $tile_x 4] + $tile_width}]
 place_column [strip_rows $stage1_lx [lindex $tile_x 2]] $pass_inputs 0 $site_width $row_height
 place_column [strip_rows $stage2_lx [lindex $tile_x 5]] $pass_outputs 0 $site_width $row_height
-close $sites
+close $::sites

@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $domain [$inst getName]]} {
     utl::error FLW 923 "[$inst getName]: clock not traced to clk or apb_pclk"
   }
-  set entry [concat [centre $inst] [list $inst]]
+  set entry [concat [centre $inst] [list $inst] [[[$inst findITerm CLK] getNet] getId]]
   if {[dict get $domain [$inst getName]] eq "clk"} {
     lappend core_flops $entry
   } else {
@@ -92,12 +92,15 @@ set slice_of [dict create]
 for {set column 0} {$column < 8} {incr column} {
   foreach chain [list [expr {2 * $column}] [expr {2 * $column + 1}] [expr {16 + 2 * $column}] [expr {17 + 2 * $column}]] \
           slice [lrange $slices [expr {4 * $column}] [expr {4 * $column + 3}]] {
-    # north chains run from the spine outwards and back is not needed: one pass by height
+    # Flops behind one clock gate follow each other, by height within the gate,
+    # so that a scan path joins two flops of different gates only once for each
+    # gate. Neighbours on different branches of the tree each needed hold buffers.
     if {$chain < 16} {
-      dict set slice_of $chain [lsort -integer -decreasing -index 1 $slice]
+      set slice [lsort -integer -decreasing -index 1 $slice]
     } else {
-      dict set slice_of $chain [lsort -integer -index 1 $slice]
+      set slice [lsort -integer -index 1 $slice]
     }
+    dict set slice_of $chain [lsort -integer -index 3 $slice]
   }
 }
 
