@@ -352,10 +352,13 @@ core, ``apb_pready`` for APB. ``pass_out`` and ``scan_out`` are not reset.
    * - ``rst_n`` alone
      - Ends any pass at once. Queue, walker, reduction, output stages and the
        core's copy of the configuration are cleared. Writes in progress on
-       the raw and metadata ports are abandoned. The APB registers keep their
-       values; ``BUSY`` falls and ``DONE`` stays 0, so software sees no
-       completion. A ``START`` written during the reset waits (see "Wait
-       states").
+       the raw and metadata ports are abandoned. The four counters are
+       cleared. The APB registers keep their values; ``BUSY`` falls and
+       ``DONE`` stays 0, so software sees no completion. A ``START`` written,
+       or a counter read begun, during the reset waits (see "Wait states")
+       and completes after the reset has ended; a counter read that the
+       reset meets while it waits for its snapshot also waits, and then
+       reads 0.
    * - ``apb_presetn`` alone
      - Clears every APB register and the APB end of each handshake. A pass
        in progress goes on with its copy of the configuration; ``BUSY``
