@@ -112,7 +112,13 @@ minimum, unless the table says otherwise.
        reads, ``START`` written while ``rst_n`` is low, and an idle reset that
        keeps the APB registers. Each cut pass is run again to the full
        expected memory state, and at least one reset must fall while a valid
-       or ready output is 1
+       or ready output is 1. Then counter reads begin in a 30 ns core reset
+       and up to two ``apb_pclk`` cycles after it, and ``rst_n`` is asserted
+       at 20 points of a counter read, every 1.2 ns from its setup phase to
+       its completion, each after a 16-tile pass. A read held by the reset
+       completes between the sixth and the eleventh ``apb_pclk`` edge after
+       ``rst_n`` rises and reads 0; a read answered before the reset returns
+       the count of the pass
      - R6
    * - ``+test=apbreset +case=mixed``
      - APB reset in mid-traffic (10 ns and 23 ns), with ``BUSY`` at 1 until the
@@ -210,3 +216,50 @@ head of the output stage and each partial range.
      - a synchronous reset in mid-stream and a load in the first cycle after it
    * - ``+test=sweep +seed=4``
      - all 16 tile positions
+
+Checks of the layout
+--------------------
+
+Sign-off judges each level on its own. These project checks cover the rest,
+run from ``make signoff`` on the final netlists and databases, and each is
+seen to fail on damaged inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - check
+     - what it measures
+     - fails on purpose
+   * - scan shift (``make scan-shift-tile scan-shift-top``)
+     - traces every chain from ``scan_in`` to ``scan_out`` through scan
+       flops, lockup latches, buffers, inverters and the tiles' ports, then
+       shifts a random pattern through all chains in a four-state simulation
+       of the netlist with the kit's cell models; each ``scan_out`` must
+       repeat its input after the traced number of flops, inverted where the
+       count of inverting stages is odd
+     - a tile netlist with one scan input tied to 0, and one with a scan
+       enable tied to 0 (``make scan-shift-tile-bad``)
+   * - flat timing (``make flat-timing``)
+     - the top's netlist and parasitics with all 16 tiles' netlists, each
+       tile with its own parasitics, at SS and FF in ``func`` and ``shift``,
+       one corner a session; every driver must be annotated
+     - a missing or thinned tile SPEF, a clock off its port, a short shift
+       period (``make flat-timing-bad``)
+   * - bit-slice figure (``make slice-figure-tile slice-figure-top``)
+     - lane pipeline registers of the tile and pass-through registers of the
+       top against their scripted sites in the final database; at least 95%
+       within two rows
+     - sites moved five rows, a missing instance, an empty or missing sites
+       file (``make slice-figure-bad``)
+   * - floorplan and scan targets (``make tile-final-check top-final-check``)
+     - utilization, keep-outs, channels, pin sides, macro orientation,
+       routing layers, SLVT share and the scan chains on the final layouts
+     - damaged DEF copies (``checks/floorplan_bad.sh``, in CI on the placed
+       levels)
+   * - four-state reset (``make reset-x``)
+     - no control output unknown in 200 cycles after reset
+     - an APB ready register without reset (``make reset-x-bad``)
+
+The constraints set no slew limit on clock paths, so no clock-tree slew check
+is needed beyond sign-off's own slew check.

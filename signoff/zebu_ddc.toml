@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/zebu_ddc/synth/zebu_ddc.v"
-def = "build/zebu_ddc/final/zebu_ddc.def"
-gds = "build/zebu_ddc/final/zebu_ddc.gds"
+def = "build/zebu_ddc/results/asap7/zebu_ddc/base/6_final.def"
+gds = "build/zebu_ddc/results/asap7/zebu_ddc/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,7 +29,7 @@ lib = { slow = "build/ddc_tile/views/ddc_tile_slow.lib", typical = "build/ddc_ti
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added after placement; test enables are held off in functional mode"
+reason = "scan flops are swapped in after the floorplan and chained after global placement; test enables are held off in functional mode"
 
 [[allow]]
 what = "constant_output"
@@ -56,3 +56,13 @@ names = ["raw_n_data[31]", "raw_n_data[30]", "raw_n_data[71]", "raw_n_data[70]",
          "raw_s_data[1151]", "raw_s_data[1150]", "raw_s_data[1191]", "raw_s_data[1190]", "raw_s_data[1231]", "raw_s_data[1230]",
          "raw_s_data[1271]", "raw_s_data[1270]"]
 reason = "a depth is never above 1.0, so the FP32 sign bit and the top exponent bit of every sample are 0"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain leaves a tile or changes from the core clock to the APB clock; transparent while the clock is low, so they hold the shifted bit for half a period"
+
+[[coverage.exclude]]
+module = "ddc_reset_sync"
+text = ["test_mode ? rst_n_in : stage2"]
+reason = "scan_mode is 1 only in scan test, where the reset bypass drives the shift; the functional bench holds it at 0 and the scan shift simulation of the routed netlists covers it"
