@@ -326,11 +326,25 @@ cells behind ``ddc_clock_gate``, whose test enable is ``scan_en``.
 Scan
 ----
 
-Scan is full. Each evaluation tile has two chains. Top chain k runs from
-``scan_in[k]`` through tile chain k mod 2 of tile k / 2 and then through a
-segment of top registers that ends in the west strip. A chain that changes
-clock or crosses a level boundary gets a lockup latch. No chain ends on the
-first stage of a synchronizer.
+Scan is full. Each evaluation tile has two chains of 1,432 flip-flops. Top
+chain k runs from ``scan_in[k]`` through tile chain k mod 2 of tile k / 2
+(tiles 0 to 7 are ``u_tile_n0`` to ``u_tile_n7``, 8 to 15 are ``u_tile_s0`` to
+``u_tile_s7``) and then through a segment of top registers that ends in the
+west strip. A chain that changes clock or crosses a level boundary gets a
+lockup latch (``DLLx1``, transparent while its clock is low). No chain ends on
+the first stage of a synchronizer.
+
+The layout builds each top segment in three parts. The top's core-clock
+registers east of the west strip are cut into 32 slices of equal count from
+west to east, and the four slices of tile column c go to the chains of tiles c
+and 8 + c. The west strip's core-clock registers and the APB registers are
+shared out by height, matched to the heights of the ``scan_out`` pins. A chain
+is then: its tile chain, a lockup latch on ``clk`` beside the tile, its slice,
+its share of the west strip, a second lockup latch on ``clk`` and its share of
+the APB registers. The ten flip-flops of the reset synchronizers have an
+asynchronous clear and stay out of the chains; in test their outputs are
+bypassed from the reset pins by ``scan_mode``. The placed top has 32 chains
+of 1,802 to 1,805 flip-flops with two latches each.
 
 Tile port budgets
 -----------------

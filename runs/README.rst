@@ -129,3 +129,33 @@ router's and the deck's markers outside the rules that stock blocks break.
      - not run
      - 
      - r04_top_place.rst
+   * - R05-G
+     - top, scan inserted
+     - placement
+     - -160 (placed)
+     - -26,435
+     - +52.6 (placed)
+     - 
+     - not run
+     - 
+     - r05_top_closure.rst
+   * - R05-H
+     - top
+     - global route, repaired
+     - -270 (placed -24)
+     - -158,855 (placed -409)
+     - -59.8 (SS)
+     - 42,560
+     - not run
+     - 83,775 (flat, with tiles)
+     - r05_top_closure.rst
+   * - R05-I
+     - top
+     - global route, repaired
+     - -322 (placed -14)
+     - -173,480 (placed -33)
+     - -2.3 (SS)
+     - 39,881
+     - not run
+     - 
+     - r05_top_closure.rst
