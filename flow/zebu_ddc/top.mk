@@ -27,7 +27,7 @@ TOP_SCRIPTS = flow/zebu_ddc/channels.tcl flow/zebu_ddc/geometry.tcl flow/zebu_dd
   flow/zebu_ddc/post_cts.tcl flow/zebu_ddc/fastroute.tcl flow/zebu_ddc/scan_swap.tcl \
   flow/zebu_ddc/scan_stitch.tcl flow/zebu_ddc/place_repair.tcl
 
-.PHONY: top-synth top-floorplan top-place top-grt top-route top-final top-pictures top-cuts top-floorplan-check
+.PHONY: top-synth top-floorplan top-place top-grt top-route top-final top-final-picture top-pictures top-cuts top-floorplan-check
 
 top-synth: $(TOP_NETLIST) $(TOP_BUILD)/outline.mk
 
@@ -42,6 +42,12 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
 top-pictures: $(TOP_BUILD)/zebu_ddc_placed.png $(TOP_BUILD)/zebu_ddc_rudy.png
+
+top-final-picture: $(TOP_BUILD)/zebu_ddc_final.png
+
+$(TOP_BUILD)/zebu_ddc_final.png: $(TOP_RESULTS)/6_final.def flow/zebu_ddc/final_picture.tcl
+	DEF=$< TILE_VIEWS=$(TILE_VIEWS) IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \
+	$(call viewer_script,flow/zebu_ddc/final_picture.tcl,$(TOP_BUILD)/final_picture.log)
 
 # nets across each north-south cut of the placement, against the tracks there
 top-cuts: $(TOP_RESULTS)/3_place.odb flow/zebu_ddc/cuts.tcl
@@ -95,10 +101,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG)
 	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) route
 
-# extraction, final report, GDS with the tiles' layout merged
+# Extraction, final report and GDS with the tiles' layout merged. Where the
+# router left violations, the report's extraction refuses the layout; the GDS
+# is then merged from the final DEF all the same, so that sign-off judges it.
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(TILE_DEF:.def=.gds)
 	$(TOP_FLOW) clean_finish
-	$(TOP_FLOW) finish
+	$(TOP_FLOW) finish || { echo "final report failed; GDS merged from the final DEF without it"; $(TOP_FLOW) do-gds; }
 
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.v: $(TOP_RESULTS)/6_final.gds
 
