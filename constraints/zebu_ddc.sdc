@@ -96,7 +96,14 @@ constrain_ports $core_outside $raw_inputs 356 $raw_outputs 356
 constrain_ports $core_outside $pass_inputs 489 $pass_outputs 400
 
 # reset and scan pins
-constrain_ports $core_outside $other_inputs 489 $other_outputs 489
+if {$mode eq "shift"} {
+  # Every chain ends in the APB domain, so in shift the scan outputs count from
+  # the APB clock, which the tester drives with the core clock's waveform.
+  constrain_ports $core_outside $other_inputs 489 {} 0
+  constrain_ports $apb_outside {} 0 $other_outputs 489
+} else {
+  constrain_ports $core_outside $other_inputs 489 $other_outputs 489
+}
 
 # apb
 constrain_ports $apb_outside $apb_inputs 2000 $apb_outputs 2000
@@ -139,4 +146,20 @@ if {$mode ne "shift"} {
   # scan_in reaches only the tiles' scan inputs, whose flops take their functional
   # data while scan_en is 0; the shift mode times these paths.
   set_false_path -from [get_ports {scan_in[*]}] -through [get_pins {u_tile_*/scan_in[*]}]
+}
+
+# shift
+if {$mode eq "shift"} {
+  # The tester holds both resets inactive while it shifts, so their paths carry
+  # no event in this mode.
+  set_false_path -from [get_ports {rst_n apb_presetn}]
+
+  # No chain runs from the APB domain into the core domain, and while scan_en is
+  # 1 the registers take their scan inputs, not the functional crossings.
+  set_false_path -from [get_clocks apb_pclk] -to [get_clocks clk]
+
+  # The chains enter the APB domain through lockup latches into the scan inputs
+  # of APB registers; the functional data pins of those registers are not
+  # selected in this mode.
+  set_false_path -from [get_clocks clk] -to [get_pins {u_apb.*/D}]
 }

@@ -58,6 +58,18 @@ names = ["raw_n_data[31]", "raw_n_data[30]", "raw_n_data[71]", "raw_n_data[70]",
 reason = "a depth is never above 1.0, so the FP32 sign bit and the top exponent bit of every sample are 0"
 
 [[allow]]
+what = "constant_output"
+names = ["mem_req_addr[0]", "mem_req_addr[1]", "mem_req_addr[2]", "mem_req_addr[3]", "mem_req_addr[4]", "mem_req_addr[5]",
+         "raw_n_addr[0]", "raw_n_addr[1]", "raw_n_addr[2]", "raw_n_addr[3]", "raw_n_addr[4]", "raw_n_addr[5]",
+         "raw_s_addr[0]", "raw_s_addr[1]", "raw_s_addr[2]", "raw_s_addr[3]", "raw_s_addr[4]", "raw_s_addr[5]"]
+reason = "memory reads are aligned 64-byte lines; the raw base is 64-byte aligned and the beats of a port lie 320 bytes apart, the south port 160 bytes after the north, so the low six bits of each address are constant (bit 5 of the south address is 1)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words at word-aligned addresses"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain leaves a tile or changes from the core clock to the APB clock; transparent while the clock is low, so they hold the shifted bit for half a period"
@@ -66,3 +78,63 @@ reason = "lockup latches where a scan chain leaves a tile or changes from the co
 module = "ddc_reset_sync"
 text = ["test_mode ? rst_n_in : stage2"]
 reason = "scan_mode is 1 only in scan test, where the reset bypass drives the shift; the functional bench holds it at 0 and the scan shift simulation of the routed netlists covers it"
+
+# crossings, functional mode; the first entry that matches takes a crossing
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flops of the scan chains drive scan_out, which carries data only in shift, where one tester clock drives both clocks; in func the pins are unused"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.snap_req_tgl", "u_apb.start_tgl", "u_ctrl.busy_out", "u_ctrl.done_tgl", "u_ctrl.snap_ack_tgl"]
+modes = ["func"]
+reason = "toggle handshakes of the start command, the counter snapshot and the done event, and the busy level, each through ddc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2", "u_rst_core_in_apb.stage1", "u_rst_core_in_apb.stage2", "u_rst_ports.stage1", "u_rst_ports.stage2"]
+modes = ["func"]
+reason = "the core reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_rst_apb.stage1", "u_rst_apb.stage2", "u_rst_apb_in_core.stage1", "u_rst_apb_in_core.stage2"]
+modes = ["func"]
+reason = "the APB reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_tile_count", "u_apb.cfg_raw_base", "u_apb.cfg_clear_z0", "u_apb.cfg_clear_stencil",
+        "u_apb.cfg_range_base", "u_apb.cfg_meta_base", "u_apb.cfg_group_base", "u_apb.cfg_comp_base"]
+modes = ["func"]
+reason = "quasi-static configuration, copied by the core when the start toggle has passed its synchronizer; the APB side writes it only while idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.snap_counts_n"]
+modes = ["func"]
+reason = "counter snapshot held in the core domain until its acknowledge toggle has passed the APB synchronizer, which enables the read data register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_walker.error_seen"]
+modes = ["func"]
+reason = "error flag of a pass, static from the end of the pass; the APB side takes it on the edge of the synchronized done toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset reaches the core's registers only through the asynchronous clear of its synchronizers, whose outputs are the registers' synchronous resets and the gates of the port handshakes: assertion takes every register to reset at the next edges, and release comes from the synchronizers' second stage"
+
+[[crossing]]
+scheme = "other"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "the APB reset reaches the APB registers only through the asynchronous clear of its synchronizer, as the core reset does in the core domain"
