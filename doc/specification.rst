@@ -435,7 +435,9 @@ tile rows fill most of it. With the placed cells of both levels and the SRAMs
 (9,279 um2 of top cells and taps, 16 x 2,205 um2 of tiles, 11,236 um2 of SRAM)
 the flat utilization is 51.4%, against 47.3% from the synthesized areas. The
 first placement, with square tiles of 60.9 um, gave 639 x 188 um and 48.1%,
-since the tile rows then left a 56 um spine.
+since the tile rows then left a 56 um spine. At RTL freeze the top's scan
+flops and placement repair bring its placed cells and taps to 11,624 um2, and
+the flat figure to 53.5% on the same 585.1 x 188.5 um outline.
 
 Tile pins are on M5: the spine ports on the spine-facing edge with ``clk`` in
 the middle, ``out_data`` on the outer edge in bit order. At the top, slice t
@@ -451,3 +453,12 @@ budget leaves 373 ps, and stage 2 about 190 um from the east edge, since the
 output budget leaves 489 ps; a whole period lies between them. Each bit stays
 at the height of its port, so the bus crosses the tile rows on M6 and never
 enters the spine.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dc40a0b: the files in ``rtl/`` as of that commit
+are the design that the layouts, the sign-off runs and the checks of the
+layout judge. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and the run record that gives it. The testbenches
+and their runs can grow after the freeze.

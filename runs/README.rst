@@ -159,3 +159,13 @@ router's and the deck's markers outside the rules that stock blocks break.
      - not run
      - 
      - r05_top_closure.rst
+   * - R06
+     - top
+     - sign-off, SIGNOFF FAIL
+     - -227
+     - -37,800
+     - -9.1
+     - 39,881
+     - 2,945 (router)
+     - 11,642 (top cells)
+     - r06_top_route_signoff.rst
