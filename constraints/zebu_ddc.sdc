@@ -151,15 +151,19 @@ if {$mode ne "shift"} {
 # shift
 if {$mode eq "shift"} {
   # The tester holds both resets inactive while it shifts, so their paths carry
-  # no event in this mode.
-  set_false_path -from [get_ports {rst_n apb_presetn}]
+  # no event in this mode; a period bounds them.
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n apb_presetn}]
+  set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
   # No chain runs from the APB domain into the core domain, and while scan_en is
-  # 1 the registers take their scan inputs, not the functional crossings.
-  set_false_path -from [get_clocks apb_pclk] -to [get_clocks clk]
+  # 1 the registers take their scan inputs, not the functional crossings; a
+  # period bounds these paths.
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_pclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 
   # The chains enter the APB domain through lockup latches into the scan inputs
   # of APB registers; the functional data pins of those registers are not
-  # selected in this mode.
-  set_false_path -from [get_clocks clk] -to [get_pins {u_apb.*/D}]
+  # selected in this mode, and a period bounds their paths.
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_pins {u_apb.*/D}]
+  set_false_path -hold -from [get_clocks clk] -to [get_pins {u_apb.*/D}]
 }
