@@ -88,8 +88,10 @@ Configuration and constraints, checked again with ``--only``:
   between the clocks, reset paths and the scan outputs timed against the
   core clock. In shift the tester holds the resets, no chain runs from the
   APB domain into the core domain, and every chain ends in the APB domain, so
-  the constraints now drop those paths in ``shift`` and time ``scan_out``
-  against the APB clock. Flat timing of the same layout with these
+  the constraints now bound those paths by a period in ``shift``, drop their
+  hold checks, and time ``scan_out`` against the APB clock (a first version
+  with false paths failed the early run's check that every crossing keeps a
+  bound). Flat timing of the same layout with these
   constraints leaves only the scan hold misses in ``shift``:
 
   .. list-table::
@@ -108,11 +110,11 @@ Configuration and constraints, checked again with ``--only``:
        - 0
        - -9.1
      * - shift, SS
-       - +4,428
+       - +3,500
        - 0
        - -12.2
      * - shift, FF
-       - +4,659
+       - +4,124
        - 0
        - -9.1
 
