@@ -71,7 +71,7 @@ second, and D17 from the first placement of the top.
      - high
      - The broadcast is loaded once per depth tile, the reduction is a
        registered chain, and the SRAMs no longer block the spine (see D13).
-     - global-route overflow of the top's placements and the nets across each cut (record R04: 2,505 nets cross the west cut)
+     - global-route overflow of the top's placements and the nets across each cut (record R04: 2,505 nets cross the west cut; record R05: 39,881 tracks of overflow with scan in, and record R06: 2,945 router violations left in the middle of the spine, still open)
    * - D8
      - SRAMs at the west end left a 40 um channel between the east tiles.
      - high
@@ -90,7 +90,7 @@ second, and D17 from the first placement of the top.
      - high
      - Every top chain runs through its tile chain first and ends on a
        register in the west strip.
-     - func setup at SS on ``scan_out`` at the top's sign-off (not yet run: the top's chains are not stitched)
+     - func setup at SS on ``scan_out`` at the top's sign-off: met in record R06, where only two of the 3,909 output endpoints (``meta_valid``) miss
    * - D11
      - Even tiles compressed and odd tiles raw, with the write ports stalled
        until 256 tiles are queued: the 64-bit metadata writes need the raw
