@@ -138,10 +138,14 @@ Layout, left open:
   traced shorts, the two unextracted nets, the 45 slew misses near them, and
   the DRC spacing markers, all in the middle of the spine. The cure is room:
   fewer repair and hold buffers there, or a wider SRAM block channel.
-- Static IR drop of 4.97% on both rails, worst at tiles n6 and s6, against
-  the top's 2.0%. The top feeds each tile only through the M6 pairs at
-  21.6 um that cross its M5 pins; a denser M6 pitch over the tiles costs the
-  M6 tracks that the pass-through bus needs, so the grid needs a new plan.
+- Static IR drop of 4.97% on both rails against the top's 2.0%. Sign-off's
+  voltage table shows 33 to 35 mV at every tile and at most 20 mV in the
+  spine and the SRAM block, so the drop is where the tiles draw their
+  9.2 mW each. The tile's own run fed its M5 supply pins along their whole
+  length and read 0.26%; at the top the tile is fed only where the top's M6
+  pairs, 21.6 um apart, cross those pins. A denser M6 pitch over the tiles
+  costs the M6 tracks that the pass-through bus needs, so the tile's grid and
+  the top's straps need a joint plan.
 - Four scan inputs miss hold by up to 9 ps at FF in both modes, which an ECO
   can mend once the route is clean.
 - The tree: one port register of the fill buffer lies 44.6 ps from the mean
