@@ -175,5 +175,16 @@ Own checks on the same layout
    * - flat timing
      - fails, as in the table above
 
+A trial of the grid
+-------------------
+
+A build with the M6 pairs at 10.8 um instead of 21.6 um, to feed the tiles
+twice as often, was run in a separate checkout at 6 threads. It placed at
+0.0 ps and its global route overflowed by 32,319 tracks (39,881 in run I),
+but its repair on the global routes added 10,751 hold buffers (2,614 in run
+I), and its detailed route had 30,865 violations after its third round, where
+run I had 21,774. It was stopped there to free the machine for the sign-off
+runs, so its IR drop was not measured, and the grid was not changed.
+
 Not run: ``make signoff`` end to end from a clean checkout (its parts ran one
 after another on the working build), and an ECO on the routed top.
