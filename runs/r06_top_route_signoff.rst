@@ -186,5 +186,30 @@ I), and its detailed route had 30,865 violations after its third round, where
 run I had 21,774. It was stopped there to free the machine for the sign-off
 runs, so its IR drop was not measured, and the grid was not changed.
 
-Not run: ``make signoff`` end to end from a clean checkout (its parts ran one
-after another on the working build), and an ECO on the routed top.
+make signoff
+------------
+
+``make signoff THREADS=8`` then ran in a clean clone of commit d8088c7 and
+took 95 minutes. It built the same layouts: the tile's whole run gave
+``SIGNOFF PASS`` (27 checks), and the top's router left the same 2,945
+violations and gave the same figures (setup -227 ps, cell area 11,642 um2,
+251.5 mW). The top's run ended ``SIGNOFF FAIL`` with 21 checks passed, the
+eight that ``signoff/pending`` lists open (routing, ir, drc, lvs,
+parasitics, slack, clocks, electrical), and ``record`` failed, since the
+recorded figures predate the shift constraints::
+
+    FAIL  record       14 of 18 items passed
+            fail exceptions: 20, recorded as 14 (within 0.02)
+            fail hold_slack_ns: -0.009133, recorded as -0.42373 (within 0.0178)
+    OPEN  slack        40 of 45 items passed
+            fail hold/shift/FF: -0.009133 ns, ... 4 of 32983 endpoints miss
+    SIGNOFF FAIL zebu_ddc (not signed off): 21 passed; failed: record; open: routing,
+          ir, drc, lvs, parasitics, slack, clocks, electrical
+
+With the shift constraints the only misses in ``shift`` are the four scan
+hold paths. The own checks: scan shift passed on both levels, the bit-slice
+figure on both, the floorplan, SLVT and scan targets on both final layouts,
+and the four-state reset; flat timing failed at once on the missing top SPEF,
+which the flow's extraction does not write for a layout with shorts.
+
+Not run: an ECO on the routed top.
