@@ -149,10 +149,12 @@ Memory read port
 
 The block reads 64-byte lines only. Returns come back in the order of the
 requests, one ``mem_rsp_data`` beat for each request. The block has at most
-32 requests outstanding (requested and not yet returned). ``mem_rsp_ready``
-is 1 whenever the block is out of reset, except while the fill buffer holds
-two lines that are not yet written to the queue. A return may arrive in the
-cycle after its request at the earliest.
+32 requests outstanding (requested and not yet returned). Returns are taken
+into a two-entry return buffer beside the west edge. ``mem_rsp_ready`` comes
+from a register and is 1 whenever the block is out of reset, except while the
+return buffer holds two lines. It falls in the cycle after the second line is
+taken and rises in the cycle after a line has moved on. A return may arrive in
+the cycle after its request at the earliest.
 
 The memory side must drop every request that is outstanding when ``rst_n`` is
 asserted: no return of a request made before a core reset may reach the block
@@ -197,7 +199,10 @@ the four beats of the output stage and the 13 cycles of the pipeline.
 Metadata port
 -------------
 
-The block writes whole 64-bit words. The writes of one metadata line (16
+The block writes whole 64-bit words. ``meta_valid``, ``meta_addr`` and
+``meta_data`` come from a two-entry output buffer beside the west edge, and
+``meta_ready`` reaches only that buffer, so a write is offered in the cycle
+after the reduction unit hands it over at the earliest. The writes of one metadata line (16
 tiles) are a commit, and a commit happens only after every beat of every
 evaluated tile of the line has been accepted on both raw ports. A commit writes,
 in this order:

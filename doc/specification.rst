@@ -139,7 +139,8 @@ Data flow
        plane reads and flat fills in tile order
    * - ``mem_read_if``
      - top
-     - request arbiter, 32-entry in-order tag queue, return router
+     - request arbiter, 32-entry in-order tag queue, two-entry return
+       buffer at the west edge, return router
    * - ``tile_queue``
      - top
      - 256-slot ring over eight SRAMs, two-entry fill buffer, evaluation read
@@ -155,7 +156,8 @@ Data flow
      - output stage of the 160-bit slice, and the tile's partial range
    * - ``reduce``
      - top
-     - registered chain over the 16 partial ranges, line buffers, commits
+     - registered chain over the 16 partial ranges, line buffers, commits,
+       two-entry metadata output buffer at the west edge
    * - ``row_ctrl``
      - top
      - ``raw_*_valid`` and ``raw_*_addr`` from a shadow of its row's output
@@ -271,9 +273,9 @@ testbench's workload prints:
        tile of a run of 64, divided by 63
    * - ``first_beat_latency_cycles``
      - in a pass that starts empty, cycles from the acceptance of the first
-       tile's select line to its first north beat, less the two cycles of
-       the fill write (the queue reads a slot two cycles after its last line
-       is accepted when the pipeline is idle)
+       tile's select line to its first north beat, less the three cycles of
+       the return buffer and the fill write (the queue reads a slot three
+       cycles after its last line is accepted when the pipeline is idle)
    * - ``pass_latency_cycles``
      - cycles from a change on ``pass_in`` to the same change on ``pass_out``
 
@@ -462,3 +464,19 @@ are the design that the layouts, the sign-off runs and the checks of the
 layout judge. A later change to ``rtl/`` needs a reason from a report, a
 review or a failing test, and the run record that gives it. The testbenches
 and their runs can grow after the freeze.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - reason
+   * - two-entry return buffer at the west edge ahead of the fill and line
+       buffers, with a registered ``mem_rsp_ready``
+     - setup at SS in the top's first whole sign-off, record R06: the paths
+       from ``mem_rsp_valid`` and ``mem_rsp_data`` crossed 300 um of the spine
+       within the 400 ps port budget (-227 ps)
+   * - two-entry metadata output buffer at the west edge
+     - the same run: ``meta_valid`` missed its output budget by 31.8 ps
