@@ -299,13 +299,16 @@ Targets
      - read ports 400 ps; raw-write and metadata 356 ps; pass-through 489 ps
        in, 400 ps out; APB 2.0 ns; others 489 ps
    * - utilization
-     - tile 58%, top 52% (flat); channels at most 12 um
+     - tile 58%, top 52% (flat), both from the placed cells and taps after
+       detailed placement; channels at most 12 um
+   * - outline
+     - die at most 3,840 um2 (tile) and 113,500 um2 (top)
    * - layers
      - tile M1 to M5, top M1 to M7
    * - SLVT
      - at most 25% of the cells of each level
    * - static IR drop
-     - 1.0% in the tile and 2.0% at the top (3% per rail in all)
+     - 0.5% in the tile and 2.5% at the top (3% per rail in all)
    * - size
      - 22,000 cells per tile, 15,000 of the top's own
 
