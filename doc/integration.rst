@@ -1,0 +1,550 @@
+Integration of ZEBU-DDC
+=======================
+
+ZEBU-DDC is placed in the chip as one hard block, ``zebu_ddc``, of
+585.1 x 188.5 um on ASAP7. It holds 16 copies of the hardened evaluation tile
+``ddc_tile`` and eight SRAMs of the kit's ``fakeram_256x128`` model. The block
+routes on M1 to M7, so the parent's wires over it and its connection to the
+block's supply use M8 and above. This document gives what the parent needs to
+place, connect, time, power and test the block. The behaviour at the ports is
+the subject of the interface document (Interface of ZEBU-DDC), and the design
+itself of the specification (ZEBU-DDC specification).
+
+Figures marked with a record are measured, and the records are listed under
+"Run records". Figures marked as estimates rest on the SRAM model (section
+"SRAM model").
+
+Views
+-----
+
+``make signoff`` builds both levels from the RTL to GDS, runs the sign-off
+command on each level and then the project's own checks of the layout.
+``make handoff`` runs after it and collects the views of each level,
+``ddc_tile`` and ``zebu_ddc``, in ``build/handoff/<level>/``, together with
+a manifest of the files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - view
+     - corners or modes
+     - note
+   * - GDS
+     -
+     - the top's GDS contains the tiles' layout, but no SRAM layout
+   * - LEF
+     -
+     - abstract with the pins of section "Pins" and the supply pins of
+       section "Supply"
+   * - Liberty
+     - SS, TT, FF
+     - timing model of the routed level
+   * - netlist
+     -
+     - the top's netlist instantiates ``ddc_tile`` and the SRAMs as cells
+   * - SPEF
+     - SS, FF
+     - parasitics of the level's own wires
+   * - SDC
+     - ``func``, ``shift``
+     - the block's constraints for each mode (section "Modes")
+
+Timing across both levels reads the top's netlist and SPEF together with the
+netlist and SPEF of each of the 16 tiles, as the project's flat timing check
+does (Verification of ZEBU-DDC, section "Checks of the layout").
+
+The tile signs off (record R02). The top does not. Its last whole sign-off
+run ended with ``SIGNOFF FAIL``, with the route, timing, IR drop and clock
+tree open (record R06). Views of the top taken now describe that layout.
+While the top's route has shorts, the flow's extraction writes no SPEF of the
+top (record R06).
+
+Pins
+----
+
+Every pin of the top lies on the die boundary. A pin on M4 is
+0.192 x 0.024 um, on M5 0.024 x 0.192 um and on M6 0.192 x 0.032 um. Pins are
+listed in order from south to north on the west and east edges, and from west
+to east on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 8 8 30
+
+   * - interface
+     - pins, in order
+     - edge
+     - layer
+     - place
+   * - pass-through
+     - ``pass_in[0]`` to ``pass_in[1199]``
+     - west
+     - M6
+     - evenly over the core's height, bit 0 at the south
+   * - pass-through
+     - ``pass_out[0]`` to ``pass_out[1199]``
+     - east
+     - M6
+     - each bit at the height of the same bit of ``pass_in``
+   * - core clock
+     - ``clk``
+     - west
+     - M4
+     - at the middle of the spine
+   * - memory read
+     - ``mem_rsp_data[0]`` to ``[511]``, ``mem_rsp_valid``,
+       ``mem_rsp_ready``, ``mem_req_valid``, ``mem_req_ready``,
+       ``mem_req_addr[0]`` to ``[39]``
+     - west
+     - M4
+     - 0.096 um apart, the group ending 0.5 um below ``clk``
+   * - reset, metadata, APB, scan
+     - ``rst_n``, ``meta_valid``, ``meta_ready``, ``meta_addr[0]`` to
+       ``[39]``, ``meta_data[0]`` to ``[63]``, ``apb_pclk``,
+       ``apb_presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr[0]`` to ``[11]``, ``apb_pwdata[0]`` to ``[31]``,
+       ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_pslverr``,
+       ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[31]``,
+       ``scan_out[0]`` to ``[31]``
+     - west
+     - M4
+     - 0.096 um apart, the group starting 0.5 um above ``clk``
+   * - north raw-write data
+     - slice t of ``raw_n_data``, bits 160t to 160t+159
+     - north
+     - M5
+     - over tile ``u_tile_n<t>``, each bit straight above the tile's
+       ``out_data`` pin of the same bit
+   * - north raw-write control
+     - ``raw_n_valid``, ``raw_n_ready``, ``raw_n_addr[0]`` to ``[39]``
+     - north
+     - M5
+     - evenly over the SRAM block, 1 um in from each of its sides
+   * - south raw-write data
+     - slice t of ``raw_s_data``, bits 160t to 160t+159
+     - south
+     - M5
+     - under tile ``u_tile_s<t>``, each bit straight below the tile's
+       ``out_data`` pin of the same bit
+   * - south raw-write control
+     - ``raw_s_valid``, ``raw_s_ready``, ``raw_s_addr[0]`` to ``[39]``
+     - south
+     - M5
+     - evenly over the SRAM block, 1 um in from each of its sides
+
+Tile pins
+~~~~~~~~~
+
+The tile is 53.1 x 69.7 um. The north row of tiles stands in R0 and the south
+row in MX, so the tile's south edge faces the spine in both rows and its north
+edge faces the die's edge, while the pin order from west to east is the same in
+both. Every tile pin is on M5, on its own track, and the pins of an edge are
+spread evenly over the core's width, 0.5 um in from each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - tile edge
+     - pins, west to east
+   * - south (spine)
+     - ``scan_in[0]``, ``in_planes[0]`` to ``[231]``, ``in_sel[0]`` to
+       ``[15]``, ``range_min[0]`` to ``[15]``, ``range_valid``,
+       ``scan_out[0]``, ``in_load``, ``hold``, ``rst_n``, ``clk``,
+       ``scan_en``, ``out_pop``, ``tile_row``, ``tile_col[0]`` to ``[2]``,
+       ``scan_in[1]``, ``range_max[0]`` to ``[15]``, ``in_sel[16]`` to
+       ``[31]``, ``in_planes[232]`` to ``[463]``, ``scan_out[1]``
+   * - north (outer)
+     - ``out_data[0]`` to ``[159]``
+
+The budgets of the tile's ports are in the specification, section "Tile port
+budgets".
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 48
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - note
+   * - ``clk``
+     - 888.89 ps (1.125 GHz)
+     - 10 ns
+     - core clock
+   * - ``apb_pclk``
+     - 5 ns
+     - 10 ns
+     - asynchronous to ``clk`` in ``func``
+
+In ``shift`` the tester must drive both clocks with one waveform, in phase at
+the pins, because the chains run from core registers into APB registers and
+are timed as one clock. Both clocks have an uncertainty of 27 ps for setup and
+8 ps for hold, and the block's cells have a derate of 0.95 early and 1.05
+late. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF.
+
+The block's registers see ``clk`` on average 592 ps after the pin at SS in
+``func`` (record R06). The port budgets count from that mean arrival, so the
+parent's tree must take the block's ``clk`` pin as a sink with this insertion
+delay, so that the parent's registers at the block's ports are clocked with
+the block's mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - reset
+     - domain
+     - rule for the parent
+   * - ``rst_n``
+     - ``clk``
+     - active low and asserted asynchronously, at least 10 ns low with both
+       clocks running, held at 1 in ``shift``
+   * - ``apb_presetn``
+     - ``apb_pclk``
+     - the same
+
+Both resets are released inside the block through a two-flop synchronizer in
+each domain. No order between them is needed, because the interface allows
+either one alone (Interface of ZEBU-DDC, section "Resets"). The memory side
+must drop every outstanding read when ``rst_n`` is asserted (same document,
+section "Memory read port"). With ``scan_mode`` at 1 the reset synchronizers
+are bypassed, so the reset pins then act on the registers directly.
+
+Port budgets
+------------
+
+An input budget is the part of the period that the parent's path to the pin
+may take, counted from the clock edge at the block's mean arrival. An output
+budget is the part that the parent's path from the pin may take, setup of its
+register included. Every port has a minimum of 0, so the parent's inputs must
+not change before that edge, and the parent's capturing registers must meet
+their own hold from the pin. The block was timed with a
+``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. A
+weaker driver or a larger load than these must be timed again with the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 12 12 12
+
+   * - interface
+     - ports
+     - clock
+     - input (ps)
+     - output (ps)
+   * - memory read
+     - ``mem_req_*``, ``mem_rsp_*``
+     - ``clk``
+     - 400
+     - 400
+   * - metadata write
+     - ``meta_*``
+     - ``clk``
+     - 356
+     - 356
+   * - raw write
+     - ``raw_n_*``, ``raw_s_*``
+     - ``clk``
+     - 356
+     - 356
+   * - pass-through
+     - ``pass_in``, ``pass_out``
+     - ``clk``
+     - 489
+     - 400
+   * - reset and scan
+     - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 489
+     - 489
+   * - APB
+     - every ``apb_*`` port but ``apb_pclk``
+     - ``apb_pclk``
+     - 2,000
+     - 2,000
+   * - every port in ``shift``
+     - as above, but ``scan_out`` counts from ``apb_pclk``
+     - as above
+     - 2,500
+     - 2,500
+
+The pass-through bus is retimed twice inside the block. Stage 1 stands in the
+gap after tile column 1, about 126 um from the west edge, and stage 2 in the
+gap after tile column 4, about 190 um from the east edge, and every bit keeps
+the height of its pins across the die. The parent's budgets above are what
+remains of the period at the two ends.
+
+Modes
+-----
+
+The block is signed off in two modes. The parent holds the test pins at the
+values below and sets the same case analysis on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - functional use at the clocks of section "Clocks and resets"
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift (section "Scan")
+
+No capture mode (``scan_en`` at 0 with ``scan_mode`` at 1) is constrained.
+
+The block's SDC holds the following exceptions. All maximum delays ignore
+clock latency. They are inside the block, and the parent reads them with the
+block's SDC of the mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 22 36
+
+   * - mode
+     - paths
+     - constraint
+     - reason
+   * - ``func``
+     - ``apb_pclk`` to ``clk``
+     - one core period, no hold
+     - The start toggle, snapshot request and configuration cross here. The
+       core copies the configuration only after the toggle has passed its
+       synchronizer, and the bound keeps the data ahead of the toggle.
+   * - ``func``
+     - ``clk`` to ``apb_pclk``
+     - one core period, no hold
+     - The done toggle with its error flag, the busy level, and the snapshot
+       acknowledge with the counter holding register cross here, on the same
+       rule.
+   * - ``func``
+     - from ``rst_n``
+     - 5 ns, no hold to ``apb_pclk``
+     - ``rst_n`` clears the synchronizers of both domains at once, and half
+       its minimum length bounds its paths to registers.
+   * - ``func``
+     - from ``rst_n`` to the outputs
+     - three core periods
+     - The valid and ready outputs are gated by the reset and must fall
+       within this time of its assertion.
+   * - ``func``
+     - ``apb_presetn`` to ``clk``
+     - one APB period, no hold
+     - The core sees the APB reset only through its own synchronizer.
+   * - ``func``
+     - ``scan_in`` through the tiles' ``scan_in`` pins
+     - false path
+     - The tiles' scan flops take their functional data while ``scan_en``
+       is 0. ``shift`` times these paths.
+   * - ``shift``
+     - from ``rst_n`` and ``apb_presetn``
+     - one period, no hold
+     - The tester holds both resets inactive while it shifts.
+   * - ``shift``
+     - ``apb_pclk`` to ``clk``
+     - one period, no hold
+     - No chain runs from the APB domain into the core domain, and the
+       registers take their scan inputs.
+   * - ``shift``
+     - ``clk`` to the APB registers' functional data pins
+     - one period, no hold
+     - The chains enter the APB domain through lockup latches into scan
+       inputs, and the functional data pins are not selected.
+
+Supply
+------
+
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M7
+straps, which run north to south over the whole die, and the parent connects
+to them from M8. The top's straps on M6 feed the tiles where they cross the
+tiles' M5 supply pins, and M5 straps over each SRAM reach its M4 rails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 12 12 44
+
+   * - grid
+     - layer
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - place
+   * - top
+     - M7
+     - 0.544
+     - 0.128
+     - 21.6
+     - VDD and VSS pairs from 4.0 um east of the core's west edge, which
+       are the block's supply pins
+   * - top
+     - M6
+     - 0.288
+     - 0.096
+     - 21.6
+     - pairs from one centred on the middle of the spine, and one more pair
+       centred in each of the 4 um north and south strips
+   * - top
+     - M5
+     - 0.12
+     - 0.072
+     - 5.4
+     - from 1.0 um east of the core's west edge
+   * - SRAM
+     - M5
+     - 0.12
+     - 0.072
+     - 4.32
+     - over each SRAM from 1.0 um, with a halo of 1 um
+   * - tile
+     - M5
+     - 0.12
+     - 0.072
+     - 5.4
+     - from 0.3 um, which are the tile's supply pins
+   * - both levels
+     - M1, M2
+     - 0.018
+     -
+     - 0.54
+     - rails along the cell rows
+
+The static IR drop allowed is 3% of the supply per rail, counted from the
+block's M7 pins to every cell. The two levels take all of it, so the parent's
+grid has no share. The block's limits hold only with ``VDD`` and ``VSS`` at
+their nominal values on its M7 pins, and any drop in the parent's grid adds to
+the 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - share
+     - limit
+     - measured
+   * - tile, from its M5 pins
+     - 0.5%
+     - 0.23% on ``VDD`` and 0.26% on ``VSS``, on the earlier tile of
+       58.8 x 58.9 um core (record R02, layout C), not recorded for the
+       current tile
+   * - top, from its M7 pins to the tiles and its own cells
+     - 2.5%
+     - 4.97% on both rails, 34.8 mV at ``u_tile_n6`` (record R06), open
+   * - parent, to the block's M7 pins
+     - 0%
+     -
+
+The top's sign-off run gave 251.5 mW for the block, counting each tile with
+the 9.2 mW of its own run at TT (records R02 and R06). The analysis assumes
+the SRAMs' power of section "SRAM model".
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - value
+   * - chains
+     - 32, from ``scan_in[k]`` to ``scan_out[k]``
+   * - length
+     - 1,801 to 1,804 flip-flops and two lockup latches a chain (record R06)
+   * - chain k
+     - chain k mod 2 of tile k / 2 (1,432 flip-flops, record R06), a lockup
+       latch beside the tile, a slice of the top's core-clock registers of
+       the tile's column, a share of the west strip, a second lockup latch,
+       a share of the APB registers, and a buffer at ``scan_out[k]``
+   * - tile order
+     - tiles 0 to 7 are ``u_tile_n0`` to ``u_tile_n7``, tiles 8 to 15 are
+       ``u_tile_s0`` to ``u_tile_s7``
+   * - lockup latches
+     - ``DLLx1_ASAP7_75t_R`` on ``clk``, transparent while ``clk`` is low
+   * - ``scan_en``
+     - shift enable, and the test enable of every clock gate
+   * - ``scan_mode``
+     - test mode, which bypasses the reset synchronizers from the reset pins
+   * - outside the chains
+     - the ten flip-flops of the reset synchronizers, which have an
+       asynchronous clear
+   * - shift clock
+     - 100 MHz on both clocks
+
+The chains link each flip-flop's QN to the next SI, so a chain's output is the
+inverse of its input wherever the count of inverting stages is odd. The count
+follows from the netlist. Every chain shifts end to end in a four-state
+simulation of the routed netlist (record R06). Hold is open on four scan
+inputs of the reduction unit, which miss it by up to 9.1 ps at FF in both
+modes, and flat timing of both levels misses hold by up to 12.2 ps at SS
+(record R06).
+
+SRAM model
+----------
+
+The eight SRAMs are the kit's ``fakeram_256x128``, which comes with an
+abstract and a typical timing view only. Everything below rests on that model
+and must be redone with the real macro's views. The figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - item
+     - what the block assumes
+     - what the real macro needs
+   * - timing
+     - the typical view serves SS and FF, with a derate of 0.90 early and
+       1.10 late on the SRAMs' own delays (estimate)
+     - paths to and from the SRAM pins timed at the macro's own corners
+   * - layout
+     - a LEF abstract of 16.72 x 84 um with supply rails on M4. The block's
+       GDS holds no SRAM layout, and DRC and LVS saw only the abstract
+     - its layout merged at the eight sites, then DRC and LVS of the
+       merged block
+   * - power
+     - 1.5 mW per SRAM in the IR analysis (estimate)
+     - IR drop run again with the macro's power
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - SRAM arrangement
+     - place
+   * - block
+     - 4 x 2 SRAMs between tile columns 3 and 4, 4 um from the tiles on
+       either side, each row against the 4 um strip of its edge, 10 um
+       between the rows
+   * - north row, west to east
+     - coefficient SRAMs ``u_queue.u_sram_c0.u_ram`` to ``u_sram_c3``, in
+       MY, R0, MY, R0
+   * - south row, west to east
+     - select SRAMs ``u_queue.u_sram_s0.u_ram`` to ``u_sram_s3``, in R180,
+       MX, R180, MX
+   * - channels
+     - SRAMs 0 and 1 and SRAMs 2 and 3 of a row face an 11.5 um channel with
+       their pin edges, and the two pairs stand 4 um apart back to back
+
+Run records
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - record
+     - title
+   * - R02
+     - tile clock tree, routing and sign-off
+   * - R06
+     - top route, GDS and the first whole sign-off of the top
