@@ -1,7 +1,7 @@
 {
   "top": "zebu_ddc",
   "files": [
-    "rtl/ddc_clock_gate.sv", "rtl/ddc_sync.sv", "rtl/ddc_reset_sync.sv", "rtl/ddc_fifo.sv", "rtl/ddc_sram.sv",
+    "rtl/ddc_clock_gate.sv", "rtl/ddc_sync.sv", "rtl/ddc_reset_sync.sv", "rtl/ddc_fifo.sv", "rtl/ddc_out_buffer.sv", "rtl/ddc_sram.sv",
     "rtl/lane.sv", "rtl/tile_out.sv", "rtl/ddc_tile.sv",
     "rtl/apb_regs.sv", "rtl/core_ctrl.sv", "rtl/meta_walker.sv", "rtl/mem_read_if.sv", "rtl/tile_queue.sv",
     "rtl/bcast.sv", "rtl/range_merge.sv", "rtl/reduce.sv", "rtl/row_ctrl.sv", "rtl/pass_stage.sv",

@@ -2,6 +2,7 @@ module mem_read_if (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_on,
+  input  logic         scan_en,
   input  logic         red_valid,
   input  logic [39:6]  red_addr,
   input  logic         red_range,
@@ -15,7 +16,9 @@ module mem_read_if (
   input  logic         mem_req_ready,
   input  logic         mem_rsp_valid,
   output logic         mem_rsp_ready,
+  input  logic [511:0] mem_rsp_data,
   input  logic         fill_ready,
+  output logic [511:0] ret_data,
   output logic         ret_meta,
   output logic         ret_plane,
   output logic         ret_rmeta,
@@ -93,7 +96,7 @@ module mem_read_if (
     end
   end
 
-  // tag queue; both steps come from the register, and the late return only selects
+  // tag queue; both steps come from the register, and the return only selects
   logic [5:0] tag_up;
   logic [5:0] tag_down;
 
@@ -130,10 +133,44 @@ module mem_read_if (
     end
   end
 
+  // Return buffer beside the west edge. A line in it still counts in the tag
+  // queue, so the 32 requests outstanding hold at the port.
+  logic       accepted;
+  logic       rsp_ready_q;
+  logic [1:0] rsp_count;
+  logic [1:0] rsp_next;
+
+  assign mem_rsp_ready = rsp_ready_q && port_on;
+  assign accepted = mem_rsp_valid && mem_rsp_ready;
+  assign rsp_next = rsp_count + {1'b0, accepted} - {1'b0, returned};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_ready_q <= 1'b1;
+    end else begin
+      rsp_ready_q <= rsp_next != 2'd2;
+    end
+  end
+
+  ddc_fifo #(
+    .WIDTH(512),
+    .DEPTH(2),
+    .GATED(1'b1)
+  ) u_returns (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(accepted),
+    .push_data(mem_rsp_data),
+    .pop(returned),
+    .head(ret_data),
+    .second(),
+    .count(rsp_count)
+  );
+
   // return router
-  assign mem_rsp_ready = fill_ready && port_on;
   assign head_tag = tags[tag_rd];
-  assign returned = mem_rsp_valid && mem_rsp_ready;
+  assign returned = rsp_count != 2'd0 && fill_ready;
   assign ret_meta = returned && head_tag == TAG_META;
   assign ret_plane = returned && head_tag == TAG_PLANE;
   assign ret_rmeta = returned && head_tag == TAG_RMETA;

@@ -430,6 +430,10 @@ module reduce (
   logic [31:0] group_sum;
   logic [31:0] group_record [4];
   logic        meta_valid_q;
+  logic [39:0] meta_addr_q;
+  logic [63:0] meta_data_q;
+  logic        out_ready;
+  logic        out_valid;
 
   // The tile counts are compared a cycle ahead. A stale result is safe: the
   // counts fall only at a commit start, the committing buffer changes only at a
@@ -459,8 +463,7 @@ module reduce (
     endcase
   end
 
-  assign meta_valid = meta_valid_q && port_on;
-  assign out_free = !meta_valid_q || meta_ready;
+  assign out_free = !meta_valid_q || out_ready;
   assign go = committing && (!needed || out_free);
   assign last_step = phase == PH_META && index == 3'd7;
   assign commit_end = go && last_step;
@@ -551,43 +554,53 @@ module reduce (
     end
   end
 
-  // metadata port register
+  // write register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       meta_valid_q <= 1'b0;
     end else if (go && needed) begin
       meta_valid_q <= 1'b1;
-    end else if (meta_ready) begin
+    end else if (out_ready) begin
       meta_valid_q <= 1'b0;
     end
   end
-
-  // the port registers hold inverted values, so the ports come straight from the flops
-  logic [39:0] meta_addr_n;
-  logic [63:0] meta_data_n;
 
   always_ff @(posedge clk) begin
     if (go && needed) begin
       case (phase)
         PH_RANGE: begin
-          meta_addr_n <= ~{commit_range_line, index, 3'd0};
-          meta_data_n <= ~range_word;
+          meta_addr_q <= {commit_range_line, index, 3'd0};
+          meta_data_q <= range_word;
         end
         PH_GROUP: begin
-          meta_addr_n <= ~{commit_group_line, index[0], 3'd0};
-          meta_data_n <= ~{group_record[{index[0], 1'b1}], group_record[{index[0], 1'b0}]};
+          meta_addr_q <= {commit_group_line, index[0], 3'd0};
+          meta_data_q <= {group_record[{index[0], 1'b1}], group_record[{index[0], 1'b0}]};
         end
         default: begin
-          meta_addr_n <= ~{commit_meta_line, index, 3'd0};
-          meta_data_n <= ~meta_word;
+          meta_addr_q <= {commit_meta_line, index, 3'd0};
+          meta_data_q <= meta_word;
         end
       endcase
     end
   end
 
-  assign meta_addr = ~meta_addr_n;
-  assign meta_data = ~meta_data_n;
+  // output buffer beside the west edge, the only load of meta_ready
+  ddc_out_buffer #(
+    .WIDTH(104)
+  ) u_meta_out (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .in_valid(meta_valid_q),
+    .in_ready(out_ready),
+    .in_data({meta_addr_q, meta_data_q}),
+    .out_valid(out_valid),
+    .out_ready(meta_ready),
+    .out_data({meta_addr, meta_data})
+  );
 
-  assign idle = assigned == 2'd0 && line_count == 2'd0 && alloc_count == 5'd0 && !meta_valid_q;
+  assign meta_valid = out_valid && port_on;
+
+  assign idle = assigned == 2'd0 && line_count == 2'd0 && alloc_count == 5'd0 && !meta_valid_q && !out_valid;
 
 endmodule

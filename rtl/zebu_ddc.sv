@@ -181,6 +181,7 @@ module zebu_ddc (
   logic         ret_plane;
   logic         ret_rmeta;
   logic         ret_rrange;
+  logic [511:0] ret_data;
   logic         mem_idle;
   logic         fill_ready;
   logic         queue_room;
@@ -205,7 +206,7 @@ module zebu_ddc (
     .req_meta(wlk_meta),
     .req_grant(wlk_grant),
     .ret_meta(ret_meta),
-    .ret_data(mem_rsp_data),
+    .ret_data(ret_data),
     .queue_room(queue_room),
     .queue_reserve(queue_reserve),
     .line_room(queue_line_room && reduce_line_room),
@@ -222,6 +223,7 @@ module zebu_ddc (
     .clk(clk),
     .rst_n(core_rst_n),
     .port_on(port_on),
+    .scan_en(scan_en),
     .red_valid(red_valid),
     .red_addr(red_addr),
     .red_range(red_range),
@@ -235,7 +237,9 @@ module zebu_ddc (
     .mem_req_ready(mem_req_ready),
     .mem_rsp_valid(mem_rsp_valid),
     .mem_rsp_ready(mem_rsp_ready),
+    .mem_rsp_data(mem_rsp_data),
     .fill_ready(fill_ready),
+    .ret_data(ret_data),
     .ret_meta(ret_meta),
     .ret_plane(ret_plane),
     .ret_rmeta(ret_rmeta),
@@ -274,7 +278,7 @@ module zebu_ddc (
     .line_clear(line_clear),
     .line_room(queue_line_room),
     .fill_push(ret_plane),
-    .fill_data(mem_rsp_data),
+    .fill_data(ret_data),
     .fill_ready(fill_ready),
     .hold_set(hold_set),
     .hold_early(hold_early),
@@ -722,7 +726,7 @@ module zebu_ddc (
     .req_grant(red_grant),
     .ret_meta(ret_rmeta),
     .ret_range(ret_rrange),
-    .ret_data(mem_rsp_data),
+    .ret_data(ret_data),
     .meta_valid(meta_valid),
     .meta_addr(meta_addr),
     .meta_data(meta_data),
