@@ -65,7 +65,7 @@ set_input_delay {*}$outside -max [shift_or 20] $tie_inputs
 set_input_delay {*}$outside -min 0 $tie_inputs
 
 # out_pop: the top's raw ready port (356 ps), an AND gate (25 ps) and a buffer
-# tree across the row of eight tiles (270 ps)
+# tree along the row's outer edge to the farthest of its eight tiles (270 ps)
 set_input_delay {*}$outside -max [shift_or 650] $pop_input
 set_input_delay {*}$outside -min 0 $pop_input
 

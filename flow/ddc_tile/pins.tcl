@@ -1,5 +1,6 @@
 # pins by interface: spine ports on the south edge with clk in the middle,
-# out_data on the north edge in bit order; the top mirrors the south row
+# out_data on the north edge in bit order with out_pop in its middle, since the
+# top runs each row's ready along the row's outer edge; the top mirrors the south row
 proc bus {name first last} {
   set bits {}
   if {$first <= $last} {
@@ -31,12 +32,12 @@ set die_height [expr {[[[ord::get_db_block] getDieArea] yMax] / double([[ord::ge
 # south edge, west to east
 set south [concat \
   {scan_in[0]} [bus in_planes 0 231] [bus in_sel 0 15] [bus range_min 0 15] \
-  range_valid {scan_out[0]} in_load hold rst_n clk scan_en out_pop tile_row [bus tile_col 0 2] \
+  range_valid {scan_out[0]} in_load hold rst_n clk scan_en tile_row [bus tile_col 0 2] \
   {scan_in[1]} [bus range_max 0 15] [bus in_sel 16 31] [bus in_planes 232 463] {scan_out[1]}]
 place_edge $south 0
 
 # north edge, bit 0 at the west
-place_edge [bus out_data 0 159] $die_height
+place_edge [concat [bus out_data 0 79] out_pop [bus out_data 80 159]] $die_height
 
 # every port must have been named above
 set missing {}
