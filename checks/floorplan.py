@@ -724,8 +724,10 @@ def check_channels(report, level, layout):
                     continue
                 width = second_box[axis] - first_box[axis + 2]
                 pair = f'{unescape(first.name)}/{unescape(second.name)}'
-                # the spine between the tile rows holds the top's logic and is no channel
-                if axis == 1 and first.master == TILE_MASTER and second.master == TILE_MASTER:
+                # the spine between the north and south macro rows holds the top's logic
+                # and is no channel
+                middle = (layout.design.die[1] + layout.design.die[3]) / 2
+                if axis == 1 and first_box[3] < middle < second_box[1]:
                     spine.append(width)
                 else:
                     channels.append((width, pair))
@@ -794,7 +796,7 @@ def in_order(layout, name, axis, problems, expected=None):
 def side_rule(level, name):
     base, _ = bit_of(name)
     if level == 'tile':
-        return 'north' if base == 'out_data' else 'south'
+        return 'north' if base in ('out_data', 'out_pop') else 'south'
     if base.startswith('raw_n_'):
         return 'north'
     if base.startswith('raw_s_'):

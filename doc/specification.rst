@@ -393,14 +393,16 @@ port has a minimum of 0, because the top's fastest clock-to-output (about
 Floorplan
 ---------
 
-The top is 585.1 x 188.5 um (core 583.0 x 186.3 um, 3.10:1). Two rows of
+The top is 594.2 x 187.9 um (core 592.0 x 185.8 um, 3.19:1). Two rows of
 eight tiles stand around a spine of top logic, the north row ``u_tile_n0`` to
 ``u_tile_n7`` west to east in R0 and the south row mirrored about the x axis
 (MX). The eight SRAMs keep legal orientations (R0, R180, MX, MY), because
-their transistors must run the same way as the rest of the die. They stand as
-a 4 x 2 block between tile columns 3 and 4, coefficient SRAMs in the north
-row and select SRAMs in the south row, each pair with its pins facing a shared
-11.5 um channel.
+their transistors must run the same way as the rest of the die. Each row holds
+one row of four SRAMs: the coefficient SRAMs after north tile column 3 (MY),
+the select SRAMs after south tile column 1 (R180). Every SRAM has its pin edge
+to the east, facing a 10 um channel of its own. No x-range is covered by
+macros in both rows, so M2 and M4 run east-west through at least 24 um of
+spine everywhere, and the gaps after tile columns 1 and 4 line up in both rows.
 
 .. list-table::
    :header-rows: 1
@@ -410,45 +412,62 @@ row and select SRAMs in the south row, each pair with its pins facing a shared
      - content
    * - tile
      - 53.1 x 69.7 um
-     - one evaluation tile, 58% of its core used at synthesis
+     - one evaluation tile
    * - tile gaps, tile to SRAM
      - 4 um
      - repeaters
    * - gaps after tile columns 1 and 4
      - 8 um
      - pass-through stage 1 and stage 2, each bit in the row nearest its port
-   * - SRAM block
-     - 4 x 16.72 um wide, 2 x 84 um high
-     - the eight SRAMs, 10 um between the rows
+   * - SRAM row
+     - 4 x (16.72 + 10) um wide, 84 um high
+     - four SRAMs, each followed by its pin channel
    * - spine
-     - 38.9 um high
-     - walker, queue control, broadcast, reduction chain, row control
+     - 38.3 um high between the tile rows, 24 um where an SRAM row faces a
+       tile row
+     - walker, queue control, capture and broadcast registers, reduction
+       chain
    * - west strip
      - 16 um
-     - memory, metadata and APB interface registers
+     - return buffer, metadata output buffer, memory and APB interface
+       registers
    * - east strip
      - 8 um
      - ``pass_out`` buffers
    * - north and south strips
      - 4 um
-     - port buffers
+     - port buffers, ``row_ctrl``, the ``out_pop`` buffer trees
+
+The first arrangement, a 4 x 2 SRAM block between tile columns 3 and 4, left
+only a 10 um gap for M2 and M4 over 94 um of the die's length, and each of its
+shared channels took the pins of two SRAMs (534 signals against 553 vertical
+M3 and M5 tracks). Its global route overflowed by 39,881 tracks there (record
+R06). The cut table below is written by ``make top-cuts`` from the placed
+top: it counts the nets whose pins span each cut, against the horizontal
+tracks left after the supply straps and under the macros' obstructions, and
+the signal nets of each SRAM against the vertical tracks of its channel.
+Every cut and channel keeps at least 15% of its tracks spare.
 
 The outline follows from the measured areas. The macro row (eight tiles, the
-SRAM block and their gaps) sets the width. The SRAM block's two 84 um rows set
-the height, and the tile's core is made 1.32 times as high as wide so that the
-tile rows fill most of it. With the placed cells of both levels and the SRAMs
-(9,279 um2 of top cells and taps, 16 x 2,205 um2 of tiles, 11,236 um2 of SRAM)
-the flat utilization is 51.4%, against 47.3% from the synthesized areas. The
-first placement, with square tiles of 60.9 um, gave 639 x 188 um and 48.1%,
-since the tile rows then left a 56 um spine. At RTL freeze the top's scan
-flops and placement repair bring its placed cells and taps to 11,624 um2, and
-the flat figure to 53.5% on the same 585.1 x 188.5 um outline.
+SRAM row and their gaps) sets the width, and an SRAM row, a tile row and the
+24 um of least spine set the height. Utilization is quoted for both levels
+from the placed cells and taps after detailed placement: the tile's core holds
+its cells at 58%, and the top's flat figure counts the cells of the top and of
+16 tiles and the SRAMs over the top's core. At RTL freeze this was 53.5% on
+the first outline of 585.1 x 188.5 um (11,624 um2 of top cells and taps,
+16 x 2,205 um2 of tiles, 11,236 um2 of SRAM), and the outline goal of the
+specification's targets follows from these areas at 52%.
 
 Tile pins are on M5: the spine ports on the spine-facing edge with ``clk`` in
-the middle, ``out_data`` on the outer edge in bit order. At the top, slice t
-of ``raw_n_data`` lies over tile n<t> and slice t of ``raw_s_data`` under tile
-s<t>; every other port but ``pass_out`` is on the west edge, with ``clk`` at
-the spine. The tile's grid uses M1 to M5 with its supply pins on M5; the top's
+the middle, ``out_data`` on the outer edge in bit order with ``out_pop`` in its
+middle. At the top, slice t of ``raw_n_data`` lies over tile n<t> and slice t
+of ``raw_s_data`` under tile s<t>. ``raw_*_valid`` and ``raw_*_ready`` stand
+in the gap nearest the middle of their row's ``out_pop`` pins, and
+``raw_*_addr`` over the row's SRAMs. The ready reaches the eight tiles' pins
+through a buffer tree along the row's outer edge, at most about 300 um, within
+the tile's 650 ps input budget for ``out_pop`` (356 ps at the port, 25 ps for
+the AND with the valid, 270 ps for the tree). Every other port but
+``pass_out`` is on the west edge, with ``clk`` at the spine. The tile's grid uses M1 to M5 with its supply pins on M5; the top's
 M6 and M7 straps run over the whole die with macro grids to the tiles and
 SRAMs.
 

@@ -29,33 +29,53 @@ set sram_height [microns [$sram_master getHeight]]
 
 source [file join [file dirname [info script]] channels.tcl]
 
-# the row of macros sets the width; what is left goes two parts west, one part east
-set sram_block_width [expr {4 * $sram_width + 2 * $sram_face_gap + $sram_back_gap}]
-set macro_row_width [expr {8 * $tile_width + 4 * $tile_gap + 2 * $pass_gap + 2 * $tile_sram_gap + $sram_block_width}]
+# Each row holds eight tiles and one row of four SRAMs: the coefficient SRAMs
+# after north column 3, the select SRAMs after south column 1. No x-range is
+# then covered by macros in both rows, and M2 and M4 run east-west through a
+# spine of at least spine_least everywhere. The gaps are chosen so that the
+# pass-through gaps after columns 1 and 4 line up in both rows.
+set sram_block_width [expr {4 * ($sram_width + $sram_channel)}]
+set macro_row_width [expr {8 * $tile_width + 4 * $tile_gap + 2 * $pass_gap + $tile_sram_gap + $sram_block_width}]
 set west_strip [on_grid [expr {($core_ux - $core_lx - $macro_row_width) * $west_share}] 0 $site_width]
 set east_strip [expr {$core_ux - $core_lx - $macro_row_width - $west_strip}]
 
-# columns
-set tile_x {}
-set x [expr {$core_lx + $west_strip}]
-for {set column 0} {$column < 8} {incr column} {
-  lappend tile_x [on_grid $x $core_lx $site_width]
-  if {$column == 3} {
-    set sram_block_x [on_grid [expr {$x + $tile_width + $tile_sram_gap}] $core_lx $site_width]
-    set x [expr {$x + $tile_width + 2 * $tile_sram_gap + $sram_block_width}]
-  } else {
-    if {$column == 1 || $column == 4} {
-      set x [expr {$x + $tile_width + $pass_gap}]
+# what follows each column in each row: a gap, or a gap and the SRAM row
+set north_after [list $tile_gap $pass_gap $tile_gap sram $pass_gap $tile_gap $tile_gap]
+set south_after [list $tile_gap sram $tile_gap $tile_sram_gap $pass_gap $tile_gap $tile_gap]
+foreach row {north south} {
+  set columns {}
+  set x [expr {$core_lx + $west_strip}]
+  for {set column 0} {$column < 8} {incr column} {
+    lappend columns [on_grid $x $core_lx $site_width]
+    set x [expr {$x + $tile_width}]
+    if {$column == 7} break
+    set gap [lindex [set ${row}_after] $column]
+    if {$gap eq "sram"} {
+      if {$row eq "north"} {
+        set x [expr {$x + $tile_sram_gap}]
+      } else {
+        set x [expr {$x + $pass_gap}]
+      }
+      set ${row}_sram_x [on_grid $x $core_lx $site_width]
+      set x [expr {$x + $sram_block_width}]
     } else {
-      set x [expr {$x + $tile_width + $tile_gap}]
+      set x [expr {$x + $gap}]
     }
   }
+  set ${row}_tile_x $columns
 }
-set sram_x {}
-set x $sram_block_x
-foreach gap [list $sram_face_gap $sram_back_gap $sram_face_gap 0] {
-  lappend sram_x [on_grid $x $core_lx $site_width]
-  set x [expr {$x + $sram_width + $gap}]
+if {abs([lindex $north_tile_x 4] - [lindex $south_tile_x 4]) > 0.01} {
+  error "the pass-through gaps of the two rows do not line up"
+}
+# the north row's columns serve where both rows agree
+set tile_x $north_tile_x
+
+# SRAM columns: each SRAM, then its pin channel to the east
+foreach row {north south} {
+  set ${row}_sram_columns {}
+  for {set index 0} {$index < 4} {incr index} {
+    lappend ${row}_sram_columns [on_grid [expr {[set ${row}_sram_x] + $index * ($sram_width + $sram_channel)}] $core_lx $site_width]
+  }
 }
 
 # rows: tiles and SRAMs stand against the north and south strips, and the spine

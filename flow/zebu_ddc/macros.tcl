@@ -15,7 +15,11 @@ foreach name [instances_of ddc_tile] {
   if {![regexp {u_tile_([ns])([0-7])$} $name -> row column]} {
     error "tile instance $name has no row and column in its name"
   }
-  set x [lindex $tile_x $column]
+  if {$row eq "n"} {
+    set x [lindex $north_tile_x $column]
+  } else {
+    set x [lindex $south_tile_x $column]
+  }
   if {$row eq "n"} {
     place_macro -macro_name $name -location [list $x $north_tile_y] -orientation R0
   } else {
@@ -23,19 +27,18 @@ foreach name [instances_of ddc_tile] {
   }
 }
 
-# srams: coefficient memories north of the spine, select memories south.
-# Each pair faces its shared channel with the pin edge, so the west one of
-# a pair is mirrored about its vertical axis.
+# SRAMs: coefficient memories in the north row, select memories in the south
+# row, each with its pin edge to the east, facing its own channel
 set coefficient_srams [lsearch -all -inline [instances_of fakeram_256x128] *sram_c*]
 set select_srams [lsearch -all -inline [instances_of fakeram_256x128] *sram_s*]
 if {[llength $coefficient_srams] != 4 || [llength $select_srams] != 4} {
   error "expected four coefficient and four select SRAMs"
 }
-foreach name $coefficient_srams x $sram_x orientation {MY R0 MY R0} {
-  place_macro -macro_name $name -location [list $x $north_sram_y] -orientation $orientation
+foreach name $coefficient_srams x $north_sram_columns {
+  place_macro -macro_name $name -location [list $x $north_sram_y] -orientation MY
 }
-foreach name $select_srams x $sram_x orientation {R180 MX R180 MX} {
-  place_macro -macro_name $name -location [list $x $south_sram_y] -orientation $orientation
+foreach name $select_srams x $south_sram_columns {
+  place_macro -macro_name $name -location [list $x $south_sram_y] -orientation R180
 }
 
 foreach name [concat [instances_of ddc_tile] [instances_of fakeram_256x128]] {

@@ -46,14 +46,14 @@ set sram_width [expr {[$sram getWidth] / 1000.0}]
 set sram_height [expr {[$sram getHeight] / 1000.0}]
 
 # width: the macro row and the west and east strips
-set sram_block_width [expr {4 * $sram_width + 2 * $sram_face_gap + $sram_back_gap}]
-set macro_row_width [expr {8 * $tile_width + 4 * $tile_gap + 2 * $pass_gap + 2 * $tile_sram_gap + $sram_block_width}]
+set sram_block_width [expr {4 * ($sram_width + $sram_channel)}]
+set macro_row_width [expr {8 * $tile_width + 4 * $tile_gap + 2 * $pass_gap + $tile_sram_gap + $sram_block_width}]
 set width [expr {ceil(($macro_row_width + $west_strip_least + $east_strip_least) / $site_width) * $site_width}]
 
-# height: the flat target, but no less than the two SRAM rows with their channel,
-# nor the two tile rows around a spine as wide as that channel
+# height: the flat target, but no less than an SRAM row and a tile row with the
+# least spine between them
 set target_height [expr {$flat_area / $target / $width}]
-set stack_height [expr {2 * $edge_strip + $sram_row_gap + 2 * max($sram_height, $tile_height)}]
+set stack_height [expr {2 * $edge_strip + $spine_least + $sram_height + $tile_height}]
 set rows [expr {2 * int(ceil(max($target_height, $stack_height) / $row_height / 2))}]
 set height [expr {$rows * $row_height}]
 set used [expr {$flat_area / ($width * $height)}]

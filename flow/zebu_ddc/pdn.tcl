@@ -10,18 +10,22 @@ set m5_spacing 0.072
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 21.6
 set m7_width 0.544
 set m7_spacing 0.128
-set m7_pitch 21.6
+set m7_pitch 10.8
 set m6_pair [expr {2 * $m6_width + $m6_spacing}]
 
-# One M6 pair runs along the middle of the spine and the others follow at 21.6 um,
-# so that the spine and the tile rows keep long free stretches of M6 for the
-# pass-through bus and the broadcast.
+# Sign-off draws each tile's current from the middle of its M5 supply pins, and
+# a 0.216 um M5 strap has about 2.1 ohm/um, so one M6 pair crosses every tile at
+# its middle height. The pitch is a fifth of the distance between the two tile
+# rows' middles, about 21.6 um, so that a pair crosses the middle of both rows.
+# The M7 straps stand at 10.8 um, since the middle pair carries most of each
+# tile's current to them.
 set core_height [expr {$core_uy - $core_ly}]
-set spine_middle [expr {($spine_ly + $spine_uy) / 2.0 - $core_ly}]
-set m6_offset [expr {fmod($spine_middle - $m6_pair / 2.0, $m6_pitch)}]
+set south_middle [expr {$south_tile_y + $tile_height / 2.0 - $core_ly}]
+set north_middle [expr {$north_tile_y + $tile_height / 2.0 - $core_ly}]
+set m6_pitch [expr {0.064 * round(($north_middle - $south_middle) / 5.0 / 0.064)}]
+set m6_offset [expr {fmod($south_middle - $m6_pair / 2.0, $m6_pitch)}]
 
 # The north and south strips lie beyond the reach of the periodic M6 straps, so
 # each gets a pair of its own: their short M5 stubs have nothing else to land on.

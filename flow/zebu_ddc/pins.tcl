@@ -56,19 +56,50 @@ set west_pitch 0.096
 edge_row $memory_pins M4 west 0 [expr {$spine_middle - 0.5 - [llength $memory_pins] * $west_pitch}] [expr {$spine_middle - 0.5}]
 edge_row $control_pins M4 west 0 [expr {$spine_middle + 0.5}] [expr {$spine_middle + 0.5 + [llength $control_pins] * $west_pitch}]
 
-# raw-write data straight above or below the tile's own output pin, handshake and
-# address over the SRAM block
+# raw-write data straight above or below the tile's own output pin. Valid and
+# ready stand in the gap nearest the middle of the row's out_pop pins, since
+# the ready runs from there along the outer edge to all eight tiles; the
+# address stands over the row's SRAMs.
 set out_data_x {}
 for {set bit 0} {$bit < 160} {incr bit} {
   set box [[lindex [[$tile_master findMTerm "out_data\[$bit\]"] getMPins] 0] getBBox]
   lappend out_data_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
+set box [[lindex [[$tile_master findMTerm out_pop] getMPins] 0] getBBox]
+set out_pop_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+
 foreach edge {north south} row {n s} y [list $die_uy 0] {
+  set columns [set ${edge}_tile_x]
   for {set column 0} {$column < 8} {incr column} {
     foreach bit [bus_bits raw_${row}_data [expr {160 * $column}] [expr {160 * $column + 159}]] x $out_data_x {
-      edge_pin $bit M5 [expr {[lindex $tile_x $column] + $x}] $y
+      edge_pin $bit M5 [expr {[lindex $columns $column] + $x}] $y
     }
   }
-  edge_row [concat raw_${row}_valid raw_${row}_ready [bus_bits raw_${row}_addr 0 39]] M5 $edge $y \
-    [expr {$sram_block_x + 1.0}] [expr {$sram_block_x + $sram_block_width - 1.0}]
+
+  set middle 0.0
+  foreach x $columns {
+    set middle [expr {$middle + ($x + $out_pop_x) / 8.0}]
+  }
+  set sram_lx [set ${edge}_sram_x]
+  set sram_ux [expr {$sram_lx + $sram_block_width}]
+  set spans [list [list $sram_lx $sram_ux]]
+  for {set column 0} {$column < 7} {incr column} {
+    set gap_lx [expr {[lindex $columns $column] + $tile_width}]
+    set gap_ux [lindex $columns [expr {$column + 1}]]
+    if {$gap_ux - $gap_lx <= $pass_gap + 0.01} {
+      lappend spans [list $gap_lx $gap_ux]
+    }
+  }
+  set nearest ""
+  foreach span $spans {
+    lassign $span lx ux
+    set distance [expr {abs(($lx + $ux) / 2.0 - $middle)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $lx $ux]
+    }
+  }
+  set handshake_x [expr {([lindex $nearest 1] + [lindex $nearest 2]) / 2.0}]
+  edge_row [list raw_${row}_valid raw_${row}_ready] M5 $edge $y [expr {$handshake_x - 0.5}] [expr {$handshake_x + 0.5}]
+  edge_row [bus_bits raw_${row}_addr 0 39] M5 $edge $y [expr {$sram_lx + 1.0}] [expr {$sram_ux - 1.0}]
+  puts [format "pins: raw_%s handshake at x %.3f, middle of the out_pop pins %.3f" $row $handshake_x $middle]
 }
