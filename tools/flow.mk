@@ -11,6 +11,10 @@ synthesize = FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) 
 # $(call layout_script,SCRIPT,LOG): a Tcl script with OpenROAD's commands; settings come from the environment
 layout_script = $(LAYOUT) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 
+# $(call layout_script_fails,SCRIPT,LOG): for a damaged input, passes only where the script stops with an error
+layout_script_fails = $(LAYOUT) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1; \
+  test $$? -ne 0 || { echo "$(1) passed on a damaged input, see $(2)"; false; }
+
 # $(call viewer_script,SCRIPT,LOG): the open tool, for pictures
 viewer_script = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 
