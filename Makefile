@@ -133,11 +133,14 @@ $(TILE_BUILD)/ddc_tile_final_%_timing.txt: $(TILE_RESULTS)/6_final.odb $(TILE_RE
 $(TILE_BUILD)/ddc_tile_final.png: $(TILE_RESULTS)/6_final.def flow/common/picture.tcl
 	DEF=$< IMAGE=$@ FLOW_HOME=$(FLOW_HOME) $(call viewer_script,flow/common/picture.tcl,$(TILE_BUILD)/final_picture.log)
 
-# views for the top, one corner a session, from constraints without the input drivers,
-# whose delay would otherwise count into every arc of the view
+# views for the top, one corner a session, from constraints without the input drivers
+# and output loads, which the parent gives; a driver's delay would otherwise count
+# into every arc of the view
+view_constraints = grep -v -e '^set_driving_cell' -e '^set_load' $(1) > $(2)
+
 $(TILE_VIEWS)/ddc_tile_views.sdc: $(TILE_SDC)
 	mkdir -p $(TILE_VIEWS)
-	grep -v '^set_driving_cell' $< > $@
+	$(call view_constraints,$<,$@)
 
 $(TILE_VIEWS)/ddc_tile_slow.lib $(TILE_VIEWS)/ddc_tile.lef &: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef \
     $(TILE_VIEWS)/ddc_tile_views.sdc flow/common/views.tcl
@@ -212,6 +215,7 @@ ci-top: tile-views top-place top-floorplan-check scan-shift-tile scan-shift-tile
 include flow/zebu_ddc/top.mk
 include checks/scan_shift.mk
 include checks/flat_timing.mk
+include flow/handoff.mk
 
 # four-state simulation: no control output unknown after reset, and the same
 # run seen to fail on a copy whose APB ready register has lost its reset

@@ -9,6 +9,11 @@ foreach vt {R L SL} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
   }
 }
+if {[info exists ::env(MACRO_LIBS)]} {
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+  }
+}
 read_db $::env(ODB)
 
 set ::clock_tree_built 1
