@@ -24,12 +24,14 @@ Testbench
      - read port: request ready at a set percentage, in-order returns after a
        fixed latency, a random latency of 1 to 100 cycles, or in bursts. Lines
        below the case's metadata base read as raw entries when a run asks for
-       lead lines
+       lead lines. Returns change half a ``clk`` cycle after the rising edge
    * - ``ddc_tb_raw_sink``
      - one instance for each raw-write port, ready at a set percentage or
        stalled by the test
    * - ``ddc_tb_meta_sink``
-     - metadata port, ready at a set percentage or in stretches of set lengths
+     - metadata port, ready at a set percentage or in stretches of set
+       lengths. ``meta_ready`` changes half a ``clk`` cycle after the rising
+       edge
    * - ``ddc_tb_apb``
      - APB master on ``apb_pclk``, driving on the falling edge, with idle
        cycles between accesses
@@ -56,6 +58,14 @@ The following is checked in every run:
   every evaluated tile of that line was taken on both raw ports;
 - every valid holds with its payload until taken, and no request or write
   appears without a START;
+- ``mem_rsp_ready``, ``meta_valid``, ``meta_addr`` and ``meta_data`` change
+  only at a rising edge of ``clk`` or when ``rst_n`` is asserted. The inputs
+  ``mem_rsp_valid``, ``mem_rsp_data`` and ``meta_ready`` change half a cycle
+  later, so a path from one of them to one of these outputs fails;
+- ``mem_rsp_ready`` falls only in the cycle after a return was taken, and
+  never after the first return taken into an empty return buffer (the buffer
+  is known to be empty after a core reset and at the end of each pass);
+- ``mem_rsp_ready`` is 1 at the end of every pass;
 - the valid and ready outputs of a domain are 0 in reset, already 1 ps after
   its reset is asserted and before the next clock edge;
 - ``pass_out`` equals ``pass_in`` two ``clk`` cycles earlier, with new random
@@ -88,7 +98,9 @@ minimum, unless the table says otherwise.
      - review case
    * - ``+test=workload +case=workload``
      - one pass with every port ready and a line returned every cycle. Prints
-       the three figures of the Performance table of the specification
+       the three figures of the Performance table of the specification. Every
+       run of 64 compressed tiles, not only the first, must take at most four
+       cycles a tile
      - performance
    * - ``+test=rawstall +case=workload``
      - ready held low on the north port, the south port and both, starting
@@ -100,11 +112,14 @@ minimum, unless the table says otherwise.
        of the four-cycle read cycle, bursts of 4, 16 and 32 returns, and a
        random latency with request ready at 50%. The returns are counted by
        their phase against the beats of the first tile, and each phase must
-       be hit
+       be hit. The bursts of 32 must hold ``mem_rsp_valid`` high for at least
+       32 cycles in a row, stall the return port and make ``mem_rsp_ready``
+       fall
      - R2
    * - ``+test=metastall +case=mixed``
      - ``meta_ready`` low for 200 to 400 cycles at a time, then for 1 to 3
-       cycles, with both raw ports ready
+       cycles, with both raw ports ready. In the first pass some write must
+       wait through at least 200 cycles of ``meta_ready`` low
      - R3
    * - ``+test=corereset +case=mixed``
      - core reset with reads outstanding and ``START`` in the first cycle after
@@ -173,7 +188,7 @@ Figures
    * - ``first_beat_latency_cycles``
      - cycles from the edge that takes the select line of the first tile of
        the pass to the edge that puts its first north beat on the port, less
-       two
+       three (the return buffer and the fill write)
    * - ``pass_latency_cycles``
      - cycles from the edge after which a marked value is driven on
        ``pass_in`` to the edge after which it appears on ``pass_out``
@@ -181,9 +196,13 @@ Figures
 Mutants
 -------
 
-The sign-off mutant check catches 28 of the 30 drawn mutants of the top and 20
-of the 20 in control logic. Two survive, and no test that keeps to the
-interface can catch them:
+The sign-off mutant check catches 28 of the 30 drawn mutants of the top and 19
+of the 22 in control logic, two of which are equivalent. The control mutant
+that survived keeps the queue's slot count rising every cycle, so the walker
+stops for long stretches. The interval check of every run of 64 compressed
+tiles in the workload run fails on it in a simulation of the mutated RTL, but
+the mutant check has not yet been run with that check. Two mutants of the top
+survive, and no test that keeps to the interface can catch them:
 
 - the capture stage's valid losing its reset (``bcast``): the queue's read
   flag and the hold are cleared at the first edge of a reset, so the capture
