@@ -6,7 +6,8 @@ and again later by a second reading. Each row is a fault that was shown with a
 concrete case, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named as in the verification document; each
 has been run and passes unless the row says otherwise. Rows D1 to D10 come from the first review, D11 to D16 from the
-second, and D17 from the first placement of the top.
+second, D17 from the first placement of the top, and D18 to D24 from the
+review of the changed floorplan (SRAM rows at different x, record R07).
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,57 @@ second, and D17 from the first placement of the top.
        and 190 um.
      - top placement record R04, run E (pass-through off the failing paths);
        bench ``workload`` (``pass_latency_cycles`` 2)
+   * - D18
+     - The 4 x 2 SRAM block covered M1 to M4 over 168 of the 188 um of height
+       for 94 um of the die's length, and each shared channel took 534 SRAM
+       signals against 553 vertical tracks; the global route overflowed by
+       39,881 tracks there.
+     - high
+     - One SRAM row in each tile row at different x, each SRAM with its own
+       10 um pin channel.
+     - cut table of ``make top-cuts`` on the placed top (every cut 26% or
+       more spare, every channel 52%); global route of record R07
+   * - D19
+     - At the cut under the coefficient SRAMs the broadcast, fill and select
+       nets (about 1,540 to 1,810) exceed the M2 and M4 tracks of the 24 um
+       spine and the M6 tracks of the spine's own height.
+     - high
+     - No change: M6 runs over the whole height of that cut (2,792 tracks
+       after straps), and the cut table counts 2,728 to 3,102 nets against
+       4,218 tracks at the SRAM cuts.
+     - cut table of ``make top-cuts``; global route of record R07
+   * - D20
+     - Broadcast copy 0-3 reaches from n0 to s3, 282 um, about 363 to 393 ps
+       against the tile's 350 ps input budget.
+     - medium
+     - None yet: the placed top meets setup (+27.3 ps at SS); a third copy for
+       s2 and s3 is the fix if routed timing misses there.
+     - placed and global-route timing of record R07
+   * - D21
+     - The ``out_pop`` tree was given 270 ps for about 300 um, faster than
+       the plan's other wire rates, and a root in the gap nearest the middle
+       could sit 311 um from n7.
+     - high
+     - The handshake pins stand at x 303 (north, over the coefficient SRAMs)
+       and 355 (south, between s3 and s4), at most about 255 um from a tile.
+       The budget is confirmed or changed from the routed tree.
+     - global-route timing of record R07; open until a routed top
+   * - D22
+     - The fill buffer had no place, and one cycle from the west edge to
+       coefficient SRAM 3 is 334 to 418 um.
+     - low
+     - The return buffer now registers the line at the west edge; the fill
+       buffer is placed by the placer between it and the SRAMs.
+     - placed timing of record R07 (no miss on the fill path)
+   * - D23
+     - The pass-through text gave the output side 489 ps and the bus 585 um;
+       the output leaves 461.9 ps after uncertainty and the die is 594.2 um.
+     - low
+     - The figures are corrected in the specification.
+     - placed timing of record R07
+   * - D24
+     - If the 4 um tile-to-SRAM gap applied at both ends of an SRAM row, the
+       last SRAM would stand 14 um from the next tile.
+     - low
+     - The last SRAM's pin channel is the gap to the next tile (10 um).
+     - floorplan check ``channels`` (widest 10.09 um)

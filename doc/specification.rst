@@ -471,12 +471,12 @@ the AND with the valid, 270 ps for the tree). Every other port but
 M6 and M7 straps run over the whole die with macro grids to the tiles and
 SRAMs.
 
-The pass-through stages stand where the bus's 585 um splits into parts that
+The pass-through stages stand where the bus's 594 um splits into parts that
 fit their time: stage 1 about 126 um from the west edge, since the input
-budget leaves 373 ps, and stage 2 about 190 um from the east edge, since the
-output budget leaves 489 ps; a whole period lies between them. Each bit stays
-at the height of its port, so the bus crosses the tile rows on M6 and never
-enters the spine.
+budget leaves 373 ps, and stage 2 about 180 um from the east edge, since the
+output budget leaves 462 ps after uncertainty; a whole period lies between
+them. Each bit stays at the height of its port, so the bus crosses the tile
+rows and the SRAM rows on M6.
 
 RTL freeze
 ----------

@@ -169,3 +169,13 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 2,945 (router)
      - 11,642 (top cells)
      - r06_top_route_signoff.rst
+   * - R07
+     - top
+     - global route, repaired
+     - -184.9 (placed +27.3)
+     - not read
+     - 8,315 hold buffers
+     - 23,274
+     - not run
+     - 
+     - r07_top_floorplan_rows.rst

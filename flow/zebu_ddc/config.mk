@@ -36,8 +36,9 @@ export POST_DETAIL_PLACE_TCL = flow/zebu_ddc/place_repair.tcl
 
 # clock tree
 # The tree's skew is bounded, since the tree builder would else spend it on
-# data paths, and the port budgets count from the mean arrival.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+# data paths, and the port budgets count from the mean arrival. The slew aim
+# of 45 ps at SS keeps the clock pins under the 60 ps limit at TT.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/zebu_ddc/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)
