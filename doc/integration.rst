@@ -2,7 +2,7 @@ Integration of ZEBU-DDC
 =======================
 
 ZEBU-DDC is placed in the chip as one hard block, ``zebu_ddc``, of
-585.1 x 188.5 um on ASAP7. It holds 16 copies of the hardened evaluation tile
+594.2 x 187.9 um on ASAP7. It holds 16 copies of the hardened evaluation tile
 ``ddc_tile`` and eight SRAMs of the kit's ``fakeram_256x128`` model. The block
 routes on M1 to M7, so the parent's wires over it and its connection to the
 block's supply use M8 and above. This document gives what the parent needs to
@@ -54,9 +54,11 @@ Timing across both levels reads the top's netlist and SPEF together with the
 netlist and SPEF of each of the 16 tiles, as the project's flat timing check
 does (Verification of ZEBU-DDC, section "Checks of the layout").
 
-The tile signs off (record R02). The top does not. Its last whole sign-off
-run ended with ``SIGNOFF FAIL``, with the route, timing, IR drop and clock
-tree open (record R06). Views of the top taken now describe that layout.
+The tile signs off (record R07). The top does not. Its last whole sign-off
+run, on the earlier floorplan with one 4 x 2 SRAM block, ended with
+``SIGNOFF FAIL``, with the route, timing, IR drop and clock tree open (record
+R06). The present floorplan (record R07) has been placed and routed globally
+only, so views of the top taken now describe no routed layout of it.
 While the top's route has shorts, the flow's extraction writes no SPEF of the
 top (record R06).
 
@@ -117,10 +119,11 @@ to east on the north and south edges.
      - over tile ``u_tile_n<t>``, each bit straight above the tile's
        ``out_data`` pin of the same bit
    * - north raw-write control
-     - ``raw_n_valid``, ``raw_n_ready``, ``raw_n_addr[0]`` to ``[39]``
+     - ``raw_n_valid``, ``raw_n_ready``; ``raw_n_addr[0]`` to ``[39]``
      - north
      - M5
-     - evenly over the SRAM block, 1 um in from each of its sides
+     - valid and ready at x 303.1 um, the middle of the north row's
+       ``out_pop`` pins; the address evenly over the coefficient SRAMs
    * - south raw-write data
      - slice t of ``raw_s_data``, bits 160t to 160t+159
      - south
@@ -128,10 +131,12 @@ to east on the north and south edges.
      - under tile ``u_tile_s<t>``, each bit straight below the tile's
        ``out_data`` pin of the same bit
    * - south raw-write control
-     - ``raw_s_valid``, ``raw_s_ready``, ``raw_s_addr[0]`` to ``[39]``
+     - ``raw_s_valid``, ``raw_s_ready``; ``raw_s_addr[0]`` to ``[39]``
      - south
      - M5
-     - evenly over the SRAM block, 1 um in from each of its sides
+     - valid and ready at x 354.6 um, in the gap between tiles s3 and s4
+       nearest the middle of the south row's ``out_pop`` pins; the address
+       evenly over the select SRAMs
 
 Tile pins
 ~~~~~~~~~
@@ -152,11 +157,12 @@ spread evenly over the core's width, 0.5 um in from each side.
      - ``scan_in[0]``, ``in_planes[0]`` to ``[231]``, ``in_sel[0]`` to
        ``[15]``, ``range_min[0]`` to ``[15]``, ``range_valid``,
        ``scan_out[0]``, ``in_load``, ``hold``, ``rst_n``, ``clk``,
-       ``scan_en``, ``out_pop``, ``tile_row``, ``tile_col[0]`` to ``[2]``,
+       ``scan_en``, ``tile_row``, ``tile_col[0]`` to ``[2]``,
        ``scan_in[1]``, ``range_max[0]`` to ``[15]``, ``in_sel[16]`` to
        ``[31]``, ``in_planes[232]`` to ``[463]``, ``scan_out[1]``
    * - north (outer)
-     - ``out_data[0]`` to ``[159]``
+     - ``out_data[0]`` to ``[79]``, ``out_pop``, ``out_data[80]`` to
+       ``[159]``
 
 The budgets of the tile's ports are in the specification, section "Tile port
 budgets".
@@ -383,16 +389,17 @@ tiles' M5 supply pins, and M5 straps over each SRAM reach its M4 rails.
      - M7
      - 0.544
      - 0.128
-     - 21.6
+     - 10.8
      - VDD and VSS pairs from 4.0 um east of the core's west edge, which
        are the block's supply pins
    * - top
      - M6
      - 0.288
      - 0.096
-     - 21.6
-     - pairs from one centred on the middle of the spine, and one more pair
-       centred in each of the 4 um north and south strips
+     - 21.62
+     - pairs across the middle height of every tile (the pitch is a fifth
+       of the distance between the two tile rows' middles), and one more
+       pair centred in each of the 4 um north and south strips
    * - top
      - M5
      - 0.12
@@ -407,7 +414,7 @@ tiles' M5 supply pins, and M5 straps over each SRAM reach its M4 rails.
      - over each SRAM from 1.0 um, with a halo of 1 um
    * - tile
      - M5
-     - 0.12
+     - 0.216
      - 0.072
      - 5.4
      - from 0.3 um, which are the tile's supply pins
@@ -438,7 +445,8 @@ the 3%.
        current tile
    * - top, from its M7 pins to the tiles and its own cells
      - 2.5%
-     - 4.97% on both rails, 34.8 mV at ``u_tile_n6`` (record R06), open
+     - 4.97% on both rails, 34.8 mV at ``u_tile_n6`` (record R06, earlier
+       grid), open
    * - parent, to the block's M7 pins
      - 0%
      -
@@ -521,19 +529,15 @@ and must be redone with the real macro's views. The figures are estimates.
 
    * - SRAM arrangement
      - place
-   * - block
-     - 4 x 2 SRAMs between tile columns 3 and 4, 4 um from the tiles on
-       either side, each row against the 4 um strip of its edge, 10 um
-       between the rows
-   * - north row, west to east
-     - coefficient SRAMs ``u_queue.u_sram_c0.u_ram`` to ``u_sram_c3``, in
-       MY, R0, MY, R0
-   * - south row, west to east
-     - select SRAMs ``u_queue.u_sram_s0.u_ram`` to ``u_sram_s3``, in R180,
-       MX, R180, MX
+   * - north row
+     - coefficient SRAMs ``u_queue.u_sram_c0.u_ram`` to ``u_sram_c3``, west
+       to east after tile n3, in MY, against the north strip
+   * - south row
+     - select SRAMs ``u_queue.u_sram_s0.u_ram`` to ``u_sram_s3``, west to
+       east after tile s1, in R180, against the south strip
    * - channels
-     - SRAMs 0 and 1 and SRAMs 2 and 3 of a row face an 11.5 um channel with
-       their pin edges, and the two pairs stand 4 um apart back to back
+     - every SRAM has its pin edge to the east and faces a 10 um channel of
+       its own; the last SRAM's channel is the gap to the next tile
 
 Run records
 -----------
