@@ -31,7 +31,7 @@ export POST_PDN_TCL = flow/zebu_ddc/columns.tcl
 # placement
 export LAYER_PARASITICS_FILE = flow/zebu_ddc/parasitics.tcl
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = flow/zebu_ddc/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/zebu_ddc/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/zebu_ddc/place_repair.tcl
 
 # clock tree
@@ -47,7 +47,7 @@ export TOP_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/zebu_ddc/fastroute.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 5 -allow_congestion -verbose
 # repair on the global routes: the placement's estimate of the long buses along
 # the spine and across the tile rows is far from their routes
 export SKIP_INCREMENTAL_REPAIR = 0

@@ -4,10 +4,12 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# strap sizes
+# strap sizes. The M5 straps serve only the top's own cells, which draw little,
+# and each one stacks vias from the M2 rails that block the spine's horizontal
+# tracks, so they stand at twice the platform's pitch.
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+set m5_pitch 10.8
 set m6_width 0.288
 set m6_spacing 0.096
 set m7_width 0.544

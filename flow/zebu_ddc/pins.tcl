@@ -40,8 +40,13 @@ proc edge_row {names layer edge fixed low high} {
 
 # Pass-through bit i enters and leaves at the same height on M6, the layer that
 # carries it across the tile rows, so that each bit runs straight through.
-edge_row [bus_bits pass_in 0 1199] M6 west 0 $core_ly $core_uy
-edge_row [bus_bits pass_out 0 1199] M6 east $die_ux $core_ly $core_uy
+# Bits 0-599 stand beside the south tile row and 600-1199 beside the north
+# row, none beside the spine, because the spine's horizontal tracks are taken
+# by the broadcast and the fill data where an SRAM row narrows it.
+edge_row [bus_bits pass_in 0 599] M6 west 0 $core_ly $spine_ly
+edge_row [bus_bits pass_in 600 1199] M6 west 0 $spine_uy $core_uy
+edge_row [bus_bits pass_out 0 599] M6 east $die_ux $core_ly $spine_ly
+edge_row [bus_bits pass_out 600 1199] M6 east $die_ux $spine_uy $core_uy
 
 # the clock at the spine, memory ports below it and the other control ports above, on M4
 set spine_middle [expr {($spine_ly + $spine_uy) / 2.0}]
