@@ -4,10 +4,13 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# strap sizes. The M5 straps serve only the top's own cells, which draw little,
-# and each one stacks vias from the M2 rails that block the spine's horizontal
-# tracks, so they stand at twice the platform's pitch.
-set m5_width 0.12
+# strap sizes. The M5 straps serve only the top's own cells, and each one
+# stacks vias from the M2 rails that block the spine's horizontal tracks, so
+# they stand at twice the platform's pitch. They are 0.312 um wide because the
+# pass-through columns draw their current through the one strap in each 8 um
+# gap: at 0.12 um, 17 of the gap's 24 mV of drop lay in the strap between two
+# M6 pairs (record R08).
+set m5_width 0.312
 set m5_spacing 0.072
 set m5_pitch 10.8
 set m6_width 0.288
@@ -57,6 +60,6 @@ add_pdn_connect -grid tile -layers {M5 M6}
 
 # SRAMs have rails on M4 only
 define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing $m5_spacing -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing $m5_spacing -pitch 4.32 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

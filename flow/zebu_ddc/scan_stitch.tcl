@@ -115,9 +115,14 @@ set west_of [dict create]
 set apb_of [dict create]
 foreach pin $pin_order west $west_shares apb $apb_shares {
   set chain [lindex $pin 0]
-  dict set west_of $chain [lsort -integer -decreasing -index 0 $west]
+  # A synchronizer's first stage never ends a chain, nor the core clock's part
+  # of one, where a lockup latch or the scan output would load it.
+  set west [lsort -integer -decreasing -index 0 $west]
+  while {[llength $west] > 1 && [string match *stage1* [[lindex $west end 2] getName]]} {
+    set west [linsert [lrange $west 0 end-1] 0 [lindex $west end]]
+  }
+  dict set west_of $chain $west
 
-  # a synchronizer's first stage never ends a chain
   set apb [lsort -integer -decreasing -index 0 $apb]
   while {[llength $apb] > 1 && [string match *stage1* [[lindex $apb end 2] getName]]} {
     set apb [linsert [lrange $apb 0 end-1] 0 [lindex $apb end]]
