@@ -2,7 +2,7 @@ Integration of ZEBU-DDC
 =======================
 
 ZEBU-DDC is placed in the chip as one hard block, ``zebu_ddc``, of
-594.2 x 187.9 um on ASAP7. It holds 16 copies of the hardened evaluation tile
+594.2 x 190.6 um on ASAP7. It holds 16 copies of the hardened evaluation tile
 ``ddc_tile`` and eight SRAMs of the kit's ``fakeram_256x128`` model. The block
 routes on M1 to M7, so the parent's wires over it and its connection to the
 block's supply use M8 and above. This document gives what the parent needs to
@@ -83,7 +83,9 @@ to east on the north and south edges.
      - ``pass_in[0]`` to ``pass_in[1199]``
      - west
      - M6
-     - evenly over the core's height, bit 0 at the south
+     - bits 0 to 599 evenly beside the south tile row (from the core's
+       south edge to the row's top), bits 600 to 1199 evenly beside the
+       north tile row; none beside the spine
    * - pass-through
      - ``pass_out[0]`` to ``pass_out[1199]``
      - east
@@ -396,7 +398,7 @@ tiles' M5 supply pins, and M5 straps over each SRAM reach its M4 rails.
      - M6
      - 0.288
      - 0.096
-     - 21.62
+     - 22.14
      - pairs across the middle height of every tile (the pitch is a fifth
        of the distance between the two tile rows' middles), and one more
        pair centred in each of the 4 um north and south strips
@@ -404,7 +406,7 @@ tiles' M5 supply pins, and M5 straps over each SRAM reach its M4 rails.
      - M5
      - 0.12
      - 0.072
-     - 5.4
+     - 10.8
      - from 1.0 um east of the core's west edge
    * - SRAM
      - M5

@@ -393,7 +393,7 @@ port has a minimum of 0, because the top's fastest clock-to-output (about
 Floorplan
 ---------
 
-The top is 594.2 x 187.9 um (core 592.0 x 185.8 um, 3.19:1). Two rows of
+The top is 594.2 x 190.6 um (core 592.0 x 188.5 um, 3.14:1). Two rows of
 eight tiles stand around a spine of top logic, the north row ``u_tile_n0`` to
 ``u_tile_n7`` west to east in R0 and the south row mirrored about the x axis
 (MX). The eight SRAMs keep legal orientations (R0, R180, MX, MY), because
@@ -401,7 +401,7 @@ their transistors must run the same way as the rest of the die. Each row holds
 one row of four SRAMs: the coefficient SRAMs after north tile column 3 (MY),
 the select SRAMs after south tile column 1 (R180). Every SRAM has its pin edge
 to the east, facing a 10 um channel of its own. No x-range is covered by
-macros in both rows, so M2 and M4 run east-west through at least 24 um of
+macros in both rows, so M2 and M4 run east-west through at least 26.8 um of
 spine everywhere, and the gaps after tile columns 1 and 4 line up in both rows.
 
 .. list-table::
@@ -423,8 +423,8 @@ spine everywhere, and the gaps after tile columns 1 and 4 line up in both rows.
      - 4 x (16.72 + 10) um wide, 84 um high
      - four SRAMs, each followed by its pin channel
    * - spine
-     - 38.3 um high between the tile rows, 24 um where an SRAM row faces a
-       tile row
+     - 41.1 um high between the tile rows, 26.8 um where an SRAM row faces
+       a tile row
      - walker, queue control, capture and broadcast registers, reduction
        chain
    * - west strip
@@ -446,11 +446,61 @@ R06). The cut table below is written by ``make top-cuts`` from the placed
 top: it counts the nets whose pins span each cut, against the horizontal
 tracks left after the supply straps and under the macros' obstructions, and
 the signal nets of each SRAM against the vertical tracks of its channel.
-Every cut and channel keeps at least 15% of its tracks spare.
+Every cut and channel keeps at least 15% of its tracks spare. On the
+placement of record R08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut or channel
+     - x (um)
+     - nets
+     - tracks
+     - spare
+   * - east edge of tile column 1
+     - 126.4
+     - 2,964
+     - 4,994
+     - 41%
+   * - middle of select SRAM 1
+     - 170.5
+     - 2,958
+     - 4,377
+     - 32%
+   * - middle of coefficient SRAM 0
+     - 258.0
+     - 2,957
+     - 4,377
+     - 32%
+   * - middle of coefficient SRAM 3
+     - 338.1
+     - 2,522
+     - 4,377
+     - 42%
+   * - east edge of tile column 4
+     - 408.7
+     - 2,057
+     - 4,994
+     - 59%
+   * - pin channel of each SRAM (M3 and M5)
+     - 
+     - 267
+     - 476 to 483
+     - 44%
+
+The whole cuts keep a third of their tracks, but the spine alone does not:
+where an SRAM row narrows it to 26.8 um, the spine carries about 1,900 nets
+(the broadcast's 464 planes, the fill and read data of the SRAMs, the select
+bits and the reduction chain) against about 1,700 horizontal tracks on M2, M4
+and M6 before the cells' own pins take their share. The rest must climb to M6
+over the tile rows, which already carries 600 pass-through bits in each row.
+The global route therefore keeps some overflow against its adjusted capacity
+there (record R08).
 
 The outline follows from the measured areas. The macro row (eight tiles, the
 SRAM row and their gaps) sets the width, and an SRAM row, a tile row and the
-24 um of least spine set the height. Utilization is quoted for both levels
+least spine set the height. The spine is as wide as the outline goal allows
+(26.5 um at least, 113,259 um2 of die against at most 113,500). Utilization is quoted for both levels
 from the placed cells and taps after detailed placement: the tile's core holds
 its cells at 58%, and the top's flat figure counts the cells of the top and of
 16 tiles and the SRAMs over the top's core. At RTL freeze this was 53.5% on
@@ -466,17 +516,26 @@ in the gap nearest the middle of their row's ``out_pop`` pins, and
 ``raw_*_addr`` over the row's SRAMs. The ready reaches the eight tiles' pins
 through a buffer tree along the row's outer edge, at most about 300 um, within
 the tile's 650 ps input budget for ``out_pop`` (356 ps at the port, 25 ps for
-the AND with the valid, 270 ps for the tree). Every other port but
-``pass_out`` is on the west edge, with ``clk`` at the spine. The tile's grid uses M1 to M5 with its supply pins on M5; the top's
-M6 and M7 straps run over the whole die with macro grids to the tiles and
-SRAMs.
+the AND with the valid, 270 ps for the tree). The AND and the ready's input
+buffer are placed at the port after global placement, which would else pull
+the AND into the spine towards the valid's logic. Every other port but
+``pass_out`` is on the west edge, with ``clk`` at the spine.
+
+The tile's grid uses M1 to M5 with its supply pins on M5; the top's M6 and M7
+straps run over the whole die with macro grids to the tiles and SRAMs. The
+top's own M5 straps stand at 10.8 um, twice the platform's pitch: they serve
+only the top's cells, and each one stacks vias from the M2 rails that block
+the spine's horizontal tracks.
 
 The pass-through stages stand where the bus's 594 um splits into parts that
 fit their time: stage 1 about 126 um from the west edge, since the input
 budget leaves 373 ps, and stage 2 about 180 um from the east edge, since the
 output budget leaves 462 ps after uncertainty; a whole period lies between
 them. Each bit stays at the height of its port, so the bus crosses the tile
-rows and the SRAM rows on M6.
+rows and the SRAM rows on M6. Bits 0 to 599 stand beside the south tile row
+and bits 600 to 1199 beside the north row, none beside the spine, since the
+spine's horizontal tracks are taken by the broadcast, the fill data and the
+SRAM read data where an SRAM row narrows it (record R08).
 
 RTL freeze
 ----------

@@ -179,3 +179,53 @@ router's and the deck's markers outside the rules that stock blocks break.
      - not run
      - 
      - r07_top_floorplan_rows.rst
+   * - R08-A
+     - top
+     - global route, repaired
+     - -80.6
+     - not read
+     - -196 (a clock net round the congestion)
+     - 6,775
+     - not run
+     - 
+     - r08_top_route.rst
+   * - R08-B, C, D
+     - top
+     - global route (D stopped at placement)
+     - 
+     - 
+     - 
+     - 12,165 and 41,180
+     - not run
+     - 
+     - r08_top_route.rst
+   * - R08-E
+     - top
+     - global route, repaired
+     - -71.1
+     - -5,754
+     - met
+     - 4,846
+     - not run
+     - 
+     - r08_top_route.rst
+   * - R08-F, G, H, I
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 4,364, 5,438, 9,371 and 11,216
+     - not run
+     - 
+     - r08_top_route.rst
+   * - R08-J
+     - top
+     - sign-off, SIGNOFF FAIL
+     - -48.3
+     - -571
+     - -20.2
+     - 7,566
+     - 0
+     - 11,827
+     - r08_top_route.rst
