@@ -52,7 +52,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_ste
 # the spine and across the tile rows is far from their routes
 export SKIP_INCREMENTAL_REPAIR = 0
 
-export POST_DETAIL_ROUTE_TCL = flow/zebu_ddc/post_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/zebu_ddc/route_keep.tcl
 
 # GDS: the tile's own layout goes in; the SRAM model has no layout
 TILE_GDS ?= build/ddc_tile/results/asap7/ddc_tile/base/6_final.gds
