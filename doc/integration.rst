@@ -54,13 +54,11 @@ Timing across both levels reads the top's netlist and SPEF together with the
 netlist and SPEF of each of the 16 tiles, as the project's flat timing check
 does (Verification of ZEBU-DDC, section "Checks of the layout").
 
-The tile signs off (record R07). The top does not. Its last whole sign-off
-run, on the earlier floorplan with one 4 x 2 SRAM block, ended with
-``SIGNOFF FAIL``, with the route, timing, IR drop and clock tree open (record
-R06). The present floorplan (record R07) has been placed and routed globally
-only, so views of the top taken now describe no routed layout of it.
-While the top's route has shorts, the flow's extraction writes no SPEF of the
-top (record R06).
+The tile signs off (record R07). The top does not. Its present layout is
+routed with no router violation and passes the layout trace, DRC,
+extraction, IR drop and routing checks, but misses setup by 11.5 ps and hold
+by 19.2 ps, port skew by 7.1 ps and the slew limit at 10 pins (record R08,
+run K2). Views of the top taken now describe that layout.
 
 Pins
 ----

@@ -187,18 +187,78 @@ logic. The hold misses are the pass-through's first stage, which the repair
 on the global routes left because it estimated too little setup slack; the
 extracted layout gives those paths 157 ps of setup slack.
 
-Fixes for the next run
+Run K and its sign-off
 ----------------------
 
-- The core clock's part of each scan chain no longer ends on a
-  synchronizer's first stage (``scan_stitch.tcl``).
-- The top's M5 straps are 0.312 um wide.
-- A scripted ECO on the routed database (``route_eco.tcl``, after detailed
-  routing) extracts the layout, pads hold with buffers only, legalizes the
-  new and resized cells with every other cell locked, and routes their nets
-  again. A first version with delay cells put one at the driver's end of a
-  long net (400 ps of slew, -254 ps of setup); a second with ``repair_design``
-  after it resized 27,809 cells and the router did not converge.
+Run K rebuilt the top from placement with three fixes: the core clock's part
+of each scan chain no longer ends on a synchronizer's first stage
+(``scan_stitch.tcl``), the top's M5 straps are 0.312 um wide, and an ECO ran
+after detailed routing. Global placement was the same as run E's, and the
+global route overflowed by 2,832 tracks (setup -55.2 ps and hold -36.7 ps
+after its repair); the detailed route finished with no violation.
+
+The ECO extracted the routed layout (setup -24.2 ps, hold -21.8 ps), padded
+the hold misses with buffers, legalized the new cells with every other cell
+locked, and routed their 6,071 nets again to no violation. Hold then met, but
+setup fell to -153.5 ps: the first stage of the pass-through fills its 8 um
+gap, so the new buffers were legalized up to tens of microns away and drove
+long wires (``hold420915``, 26 fF, 115 ps of slew). Two earlier versions had
+failed the same way: delay cells at the driver's end of a long net (400 ps of
+slew, -254 ps), and ``repair_design`` after the hold repair, which resized
+27,809 cells so that the router did not converge. The ECO was taken back, and
+the route stage was run again without it (run K2, the same layout as run K
+before its ECO; a rebuild from the floorplan at 2 threads gave the same
+global route and wire length).
+
+Sign-off of run K2 (``signoff run signoff/zebu_ddc.toml --record -j 7``,
+commit 26fa6d5)::
+
+    PASS  crossings    11 of 11 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 10 pins over; worst rebuffer26531/A 0.3685 ns (at most 0.32)
+    OPEN  slack        40 of 45 items passed
+            fail setup/func/SS: -0.011502 ns (at least 0), u_tile_n0/range_max[1] to
+            u_reduce.stage1[22]$_DFF_P_/D; 16 of 35441 endpoints miss
+            fail hold/func/FF: -0.019154 ns (at least 0), pass_in[1098] to
+            u_pass.stage1[1098]$_DFF_P_/D; 319 of 35405 endpoints miss
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row zebu_ddc:ir: remove the row
+    FAIL  clocks       14 of 16 items passed
+            fail port_skew/func/SS/clk: 0.051483 ns (at most 0.044444),
+            u_pass.stage1[633]$_DFF_P_/CLK at 0.6059, mean 0.5544; 35 of 3725 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - J
+     - K2
+   * - router violations
+     - 0
+     - 0
+   * - setup at SS
+     - -48.3 ps (42 endpoints)
+     - -11.5 ps (16 endpoints)
+   * - hold at FF
+     - -20.2 ps (204 endpoints)
+     - -19.2 ps (319 endpoints)
+   * - static IR drop
+     - 3.45% (pass-through gap)
+     - passes 2.5%
+   * - port skew at SS
+     - 43.9 ps
+     - 51.5 ps (35 registers over 44.4)
+   * - pins over the slew limit at SS
+     - 0
+     - 10
+   * - scan link into a lockup latch from a synchronizer's first stage
+     - 1
+     - 0
+
+The port skew and the slew misses are new in K2 and rest on the same
+placement as run E; the hold misses are the pass-through's first stage again.
+Both point at that column: its registers sit late in the tree and in a gap
+that is full, so neither hold buffers nor an earlier clock fit there today.
 
 Not run: flat timing and the top's own scan, slice and floorplan checks on
-this layout.
+this layout, and DRC was read from the same run when it finished.
