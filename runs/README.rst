@@ -229,3 +229,23 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - 11,827
      - r08_top_route.rst
+   * - R08-K
+     - top
+     - route and ECO
+     - -153.5 after the ECO (-24.2 before)
+     - 
+     - +2.5 after the ECO (-21.8 before)
+     - 2,832
+     - 0
+     - 
+     - r08_top_route.rst
+   * - R08-K2
+     - top
+     - sign-off, SIGNOFF FAIL (ECO taken back)
+     - -11.5
+     - -76.6
+     - -19.2
+     - 2,832
+     - 0
+     - 12,890 (top cells and taps)
+     - r08_top_route.rst

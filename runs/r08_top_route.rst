@@ -260,5 +260,14 @@ placement as run E; the hold misses are the pass-through's first stage again.
 Both point at that column: its registers sit late in the tree and in a gap
 that is full, so neither hold buffers nor an earlier clock fit there today.
 
-Not run: flat timing and the top's own scan, slice and floorplan checks on
-this layout, and DRC was read from the same run when it finished.
+The run ended ``SIGNOFF FAIL zebu_ddc (not signed off): 25 passed; failed:
+ir, clocks, electrical; open: slack``, where ir failed only on its pending
+row; DRC passed with no marker outside the stock rules, and the run wrote
+``runs/signoff.csv`` anew. On the same layout the project's flat timing of
+the top with its 16 tiles, from the flow's own SPEF, reads setup -22.6 ps at
+SS and hold -26.0 ps at FF (``make flat-timing``), and the floorplan check of
+the routed top passes (``make top-final-check``: utilization 53.1%, spine
+26.67 um, widest channel 10.09 um, 13,131 scan flops on chains).
+
+Not run on this layout: the top's scan shift simulation and bit-slice figure,
+and ``make handoff``.

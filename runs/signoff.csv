@@ -14,16 +14,16 @@ ddc_tile,wire_length_um,81036.6
 zebu_ddc,bench_first_beat_latency_cycles,10
 zebu_ddc,bench_pass_latency_cycles,2
 zebu_ddc,bench_tile_interval_cycles,4
-zebu_ddc,cell_area_um2,11642.4
-zebu_ddc,core_area_um2,108610
-zebu_ddc,die_area_um2,110276
-zebu_ddc,excepted_endpoints,1696
-zebu_ddc,exceptions,14
-zebu_ddc,hold_slack_ns,-0.423733
-zebu_ddc,max_delays_ns,8.55556
+zebu_ddc,cell_area_um2,12395
+zebu_ddc,core_area_um2,111569
+zebu_ddc,die_area_um2,113259
+zebu_ddc,excepted_endpoints,4957
+zebu_ddc,exceptions,20
+zebu_ddc,hold_slack_ns,-0.019154
+zebu_ddc,max_delays_ns,18.5556
 zebu_ddc,period_ns,0.88889
-zebu_ddc,power_mw,251.517
-zebu_ddc,setup_slack_ns,-0.226988
-zebu_ddc,synth_cells,25951
-zebu_ddc,timed_endpoints,73784
-zebu_ddc,wire_length_um,2.61642e+06
+zebu_ddc,power_mw,242.852
+zebu_ddc,setup_slack_ns,-0.011502
+zebu_ddc,synth_cells,27635
+zebu_ddc,timed_endpoints,78748
+zebu_ddc,wire_length_um,2.37883e+06
