@@ -401,7 +401,7 @@ their transistors must run the same way as the rest of the die. Each row holds
 one row of four SRAMs: the coefficient SRAMs after north tile column 3 (MY),
 the select SRAMs after south tile column 1 (R180). Every SRAM has its pin edge
 to the east, facing a 10 um channel of its own. No x-range is covered by
-macros in both rows, so M2 and M4 run east-west through at least 26.8 um of
+macros in both rows, so M2 and M4 run east-west through at least 26.7 um of
 spine everywhere, and the gaps after tile columns 1 and 4 line up in both rows.
 
 .. list-table::
@@ -423,7 +423,7 @@ spine everywhere, and the gaps after tile columns 1 and 4 line up in both rows.
      - 4 x (16.72 + 10) um wide, 84 um high
      - four SRAMs, each followed by its pin channel
    * - spine
-     - 41.1 um high between the tile rows, 26.8 um where an SRAM row faces
+     - 41.1 um high between the tile rows, 26.7 um where an SRAM row faces
        a tile row
      - walker, queue control, capture and broadcast registers, reduction
        chain
@@ -489,7 +489,7 @@ placement of record R08:
      - 44%
 
 The whole cuts keep a third of their tracks, but the spine alone does not:
-where an SRAM row narrows it to 26.8 um, the spine carries about 1,900 nets
+where an SRAM row narrows it to 26.7 um, the spine carries about 1,900 nets
 (the broadcast's 464 planes, the fill and read data of the SRAMs, the select
 bits and the reduction chain) against about 1,700 horizontal tracks on M2, M4
 and M6 before the cells' own pins take their share. The rest must climb to M6
