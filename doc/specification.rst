@@ -310,7 +310,10 @@ Targets
    * - static IR drop
      - 0.5% in the tile and 2.5% at the top (3% per rail in all)
    * - size
-     - 22,000 cells per tile, 15,000 of the top's own
+     - planned at 11,233 synthesized cells per tile and 25,951 of the top's
+       own, the counts measured at ``LANES = 4`` at RTL freeze; the first
+       estimates were 22,000 and 15,000. The design is neither padded nor cut
+       to the estimates, and the locked cell bars (44,000 and 30,000) stand.
 
 Clocks, resets and crossings
 ----------------------------
