@@ -99,19 +99,29 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG)
 
 # detailed route and filler cells
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG)
-	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_slew_nets.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-# Timing ECO on the routed layout; the final steps take its result as the
-# route's. Hold is aimed 7 ps past the constraints, the most by which flat
-# timing and the per-corner reference registers of sign-off read the pass-
-# through's input paths worse than the ECO's own three-corner session.
+# Two ECO steps on the routed layout, which the final steps take as the route's
+# result: the nets over the slew limit are routed again, then cells are swapped
+# between threshold voltages for timing. Hold is aimed 7 ps past the
+# constraints, the most by which flat timing and the per-corner reference
+# registers of sign-off read the pass-through's input paths worse than the
+# ECO's own three-corner session.
 ECO_HOLD_MARGIN = 7
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/zebu_ddc/route_eco.tcl $(TOP_SDC)
+ECO_SETTINGS = SIGNOFF_MODE=func TOP_SDC=$(TOP_SDC) TILE_VIEWS=$(TILE_VIEWS) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+$(TOP_RESULTS)/5_4_slew_nets.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/zebu_ddc/route_slew.tcl $(TOP_SDC)
 	mkdir -p $(TOP_BUILD)/eco
-	SIGNOFF_MODE=func ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT=$< ECO_OUTPUT=$@ ECO_SPEF=$(TOP_BUILD)/eco/routed.spef TOP_SDC=$(TOP_SDC) \
-	TILE_VIEWS=$(TILE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	$(ECO_SETTINGS) ECO_INPUT=$< ECO_OUTPUT=$@ ECO_SPEF=$(TOP_BUILD)/eco/slew_nets.spef \
+	ECO_DRC=$(TOP_BUILD)/eco/slew_nets_drc.rpt FASTROUTE_TCL=flow/zebu_ddc/fastroute.tcl \
+	$(call layout_script,flow/zebu_ddc/route_slew.tcl,$(TOP_BUILD)/eco/route_slew.log)
+	grep "^slew nets:" $(TOP_BUILD)/eco/route_slew.log
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_slew_nets.odb flow/zebu_ddc/route_eco.tcl $(TOP_SDC)
+	$(ECO_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT=$< ECO_OUTPUT=$@ \
+	ECO_SPEF=$(TOP_BUILD)/eco/routed.spef \
 	$(call layout_script,flow/zebu_ddc/route_eco.tcl,$(TOP_BUILD)/eco/route_eco.log)
 	grep "^eco:" $(TOP_BUILD)/eco/route_eco.log
 
