@@ -331,6 +331,14 @@ Flip-flops have synchronous resets, except the reset synchronizers, because
 no ASAP7 scan flip-flop has an asynchronous reset. Clock gates are ``ICGx*``
 cells behind ``ddc_clock_gate``, whose test enable is ``scan_en``.
 
+The top's tree is built with a skew bound of 40 ps and balanced against the
+tiles' insertion delay from their timing views. Port budgets count from the
+mean arrival over the top's registers, so a port register must lie within the
+port skew window (5% of the period, 44.4 ps) of it. After routing, a timing
+ECO moves the buffers of branches whose registers all arrive after the mean
+to the faster L cells of the same outline, which brings the pass-through's
+first stage from up to 53.7 ps to within the window at SS (record R09).
+
 Scan
 ----
 
