@@ -19,11 +19,11 @@ zebu_ddc,core_area_um2,111569
 zebu_ddc,die_area_um2,113259
 zebu_ddc,excepted_endpoints,4957
 zebu_ddc,exceptions,20
-zebu_ddc,hold_slack_ns,-0.019154
+zebu_ddc,hold_slack_ns,0.003067
 zebu_ddc,max_delays_ns,18.5556
 zebu_ddc,period_ns,0.88889
-zebu_ddc,power_mw,242.852
-zebu_ddc,setup_slack_ns,-0.011502
+zebu_ddc,power_mw,242.882
+zebu_ddc,setup_slack_ns,0
 zebu_ddc,synth_cells,27635
 zebu_ddc,timed_endpoints,78748
 zebu_ddc,wire_length_um,2.37883e+06
