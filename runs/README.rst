@@ -249,3 +249,23 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - 12,890 (top cells and taps)
      - r08_top_route.rst
+   * - R09-L
+     - top
+     - ECO by threshold-voltage swaps, sign-off, SIGNOFF FAIL
+     - 0.0
+     - 0
+     - -6.9
+     - 2,832
+     - 0
+     - 12,395
+     - r09_top_eco.rst
+   * - R09-M
+     - top
+     - ECO with a hold margin of 7 ps, sign-off, SIGNOFF FAIL (slew pins)
+     - 0.0
+     - 0
+     - +3.1
+     - 2,832
+     - 0
+     - 12,395
+     - r09_top_eco.rst
