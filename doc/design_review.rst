@@ -7,7 +7,8 @@ concrete case, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named as in the verification document; each
 has been run and passes unless the row says otherwise. Rows D1 to D10 come from the first review, D11 to D16 from the
 second, D17 from the first placement of the top, and D18 to D24 from the
-review of the changed floorplan (SRAM rows at different x, record R07).
+review of the changed floorplan (SRAM rows at different x, record R07), and
+D25 to D29 from the sign-off runs of the routed top (records R06 to R09).
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +176,10 @@ review of the changed floorplan (SRAM rows at different x, record R07).
      - Broadcast copy 0-3 reaches from n0 to s3, 282 um, about 363 to 393 ps
        against the tile's 350 ps input budget.
      - medium
-     - None yet: the placed top meets setup (+27.3 ps at SS); a third copy for
-       s2 and s3 is the fix if routed timing misses there.
-     - placed and global-route timing of record R07
+     - None: the placed top met setup (+27.3 ps at SS), and the routed top
+       meets it too, so no third copy was needed.
+     - placed and global-route timing of record R07; sign-off of the routed
+       top, record R09, run M (setup met at SS)
    * - D21
      - The ``out_pop`` tree was given 270 ps for about 300 um, faster than
        the plan's other wire rates, and a root in the gap nearest the middle
@@ -186,7 +188,8 @@ review of the changed floorplan (SRAM rows at different x, record R07).
      - The handshake pins stand at x 303 (north, over the coefficient SRAMs)
        and 355 (south, between s3 and s4), at most about 255 um from a tile.
        The budget is confirmed or changed from the routed tree.
-     - global-route timing of record R07; open until a routed top
+     - global-route timing of record R07; sign-off of the routed top,
+       record R09, run M (setup met at SS on every ``out_pop`` path)
    * - D22
      - The fill buffer had no place, and one cycle from the west edge to
        coefficient SRAM 3 is 334 to 418 um.
@@ -206,3 +209,47 @@ review of the changed floorplan (SRAM rows at different x, record R07).
      - low
      - The last SRAM's pin channel is the gap to the next tile (10 um).
      - floorplan check ``channels`` (widest 10.09 um)
+   * - D25
+     - ``mem_rsp_valid`` and ``mem_rsp_data`` were first registered in the
+       fill buffer and the reduction unit's line buffer, 300 um from their
+       pins, and missed the 400 ps input budget by 227 ps at SS.
+     - high
+     - A two-entry return buffer at the west edge registers the read return,
+       with a registered ``mem_rsp_ready`` (a change after the freeze).
+     - bench runs ``workload`` and ``readphase`` (interval 4, first beat at
+       10 of at most 13) and the sign-off mutant check on the RTL with the
+       buffer; sign-off of record R09, run M (setup met at SS)
+   * - D26
+     - ``meta_valid`` left the reset-gated port logic and missed its output
+       budget by 31.8 ps at SS.
+     - medium
+     - A two-entry metadata output buffer at the west edge.
+     - bench run ``metastall``; sign-off of record R09, run M
+   * - D27
+     - The 1,200 first-stage registers of the pass-through hung on one late
+       branch of the top's tree, 18.4 ps after the mean arrival on average
+       and up to 44.5 ps at FF, in an 8 um gap with no room for more hold
+       buffers: hold -19.2 ps at FF and port skew 51.5 ps (record R08).
+     - high
+     - A scripted ECO on the routed layout swaps cells between R and L of one
+       outline: late clock branches to L, hold paths to R, aimed 7 ps past
+       the constraints.
+     - sign-off of record R09, run M: hold +3.1 ps at FF, port skew 35.3 ps;
+       flat timing still reads hold -3.4 ps at FF on 8 of these inputs
+       (listed in ``signoff/pending``)
+   * - D28
+     - Five clock pins of the reduction unit's line buffer reached 70 ps of
+       slew at TT against 60 ps, because the tree builder aimed at the
+       Liberty limit (record R06).
+     - medium
+     - The tree aims at 45 ps of slew.
+     - sign-off of record R09, run M (clock slew 41.7 ps at TT)
+   * - D29
+     - Ten nets of repair buffers were routed round the congested spine,
+       220 to 297 um in a bounding box of about 60 x 20 um, and left 7 to 10
+       pins over the 0.32 ns slew limit at SS (records R08 and R09).
+     - medium
+     - A scripted step routes the nets of pins over the limit again alone,
+       with the rest of the layout fixed (30 to 127 um).
+     - the step's own timing in run N of record R09 (slew slack +8.4 ps);
+       sign-off of the release build, record R10
