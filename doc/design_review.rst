@@ -1,14 +1,16 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started,
-and again later by a second reading. Each row is a fault that was shown with a
-concrete case, the fix that the specification now carries, and the test or run
-that covers it. Bench runs are named as in the verification document; each
-has been run and passes unless the row says otherwise. Rows D1 to D10 come from the first review, D11 to D16 from the
-second, D17 from the first placement of the top, and D18 to D24 from the
-review of the changed floorplan (SRAM rows at different x, record R07), and
-D25 to D29 from the sign-off runs of the routed top (records R06 to R09).
+Each row is a fault in the plan or in a layout, shown with a concrete case,
+the fix that the specification now carries, and the bench run or record that
+checks it. Bench runs are named as in the verification document, and each of
+them passes in the sign-off's bench check unless the row says otherwise.
+
+Rows D1 to D10 come from the first review of the plan against the
+requirements and D11 to D16 from the second. D17 comes from the first
+placement of the top, D18 to D24 from the review of the changed floorplan
+(SRAM rows at different x, record R07), and D25 to D29 from the sign-off runs
+of the routed top (records R06 to R09).
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +75,10 @@ D25 to D29 from the sign-off runs of the routed top (records R06 to R09).
      - high
      - The broadcast is loaded once per depth tile, the reduction is a
        registered chain, and the SRAMs no longer block the spine (see D13).
-     - global-route overflow of the top's placements and the nets across each cut (record R04: 2,505 nets cross the west cut; record R05: 39,881 tracks of overflow with scan in, and record R06: 2,945 router violations left in the middle of the spine, still open)
+     - global-route overflow of the top's placements and the nets across each cut (record R04: 2,505 nets cross the west cut; record R05: 39,881 tracks of overflow with scan in, and record R06: 2,945 router violations left in the middle of the spine). Since
+       record R08 (run J) the top routes with no router violation, with
+       global-route overflow against the adjusted capacity still standing
+       (2,832 tracks)
    * - D8
      - SRAMs at the west end left a 40 um channel between the east tiles.
      - high
@@ -118,8 +123,9 @@ D25 to D29 from the sign-off runs of the routed top (records R06 to R09).
      - The plan turned the SRAMs by 90 degrees, which a FinFET process cannot
        build; the abstracts hide it from DRC and LVS.
      - high
-     - SRAMs keep R0, R180, MX or MY, as a 4 x 2 block at the middle of the
-       die between tile columns 3 and 4.
+     - SRAMs keep R0, R180, MX or MY. They first stood as a 4 x 2 block
+       between tile columns 3 and 4, and since record R07 in one row in each
+       tile row (D18).
      - the project's floorplan check (macro orientation) on the placed top
    * - D14
      - An APB reset alone during a pass cleared the bases, so the core wrote
@@ -176,8 +182,8 @@ D25 to D29 from the sign-off runs of the routed top (records R06 to R09).
      - Broadcast copy 0-3 reaches from n0 to s3, 282 um, about 363 to 393 ps
        against the tile's 350 ps input budget.
      - medium
-     - None: the placed top met setup (+27.3 ps at SS), and the routed top
-       meets it too, so no third copy was needed.
+     - None: the placed top met setup (+27.3 ps at SS), and so does the
+       routed top, so no third copy was added.
      - placed and global-route timing of record R07; sign-off of the routed
        top, record R09, run M (setup met at SS)
    * - D21
@@ -189,7 +195,8 @@ D25 to D29 from the sign-off runs of the routed top (records R06 to R09).
        and 355 (south, between s3 and s4), at most about 255 um from a tile.
        The budget is confirmed or changed from the routed tree.
      - global-route timing of record R07; sign-off of the routed top,
-       record R09, run M (setup met at SS on every ``out_pop`` path)
+       record R09, run M, whose setup check at SS passes at every endpoint,
+       the tiles' ``out_pop`` pins among them
    * - D22
      - The fill buffer had no place, and one cycle from the west edge to
        coefficient SRAM 3 is 334 to 418 um.

@@ -97,7 +97,6 @@ clone in the release run, whose sign-off is record R10.
 
 Sign-off of run L (hold without margin)::
 
-    PASS  clocks       (failed only on its pending row: port skew 39.1 ps)
     OPEN  slack        41 of 45 items passed
             fail hold/func/FF: -0.00693 ns (at least 0), pass_in[30] to
             u_pass.stage1[30]$_DFF_P_/D; 19 of 35405 endpoints miss
@@ -105,7 +104,9 @@ Sign-off of run L (hold without margin)::
     OPEN  electrical   7 of 13 items passed
             fail slew/func/SS: 7 pins over; worst load_slew61999/A 0.3535 ns (at most 0.32)
 
-``pass_in[30]`` met hold in the ECO's session: there one reference register
+The clocks item failed only on its pending row, with a port skew of
+39.1 ps against the window of 44.4 ps. ``pass_in[30]`` met hold in the
+ECO's session: there one reference register
 served all three corners, while sign-off's FF session counted the input delay
 from ``u_mem.u_returns.g_gated.g_entry[1].entry[488]``, clocked 6.9 ps
 earlier at FF. Flat timing read hold -6.8 ps at FF on 11 first-stage inputs.
@@ -127,7 +128,9 @@ that the router had taken round the congested spine: 220 to 297 um of wire in
 a bounding box of about 60 x 20 um. The swaps moved their drivers to L, which
 was not enough. Routed again alone, with the rest of the layout fixed, they
 took 30 to 127 um and the router left no violation (``route_slew.tcl``, run
-N). Flat timing of run M read hold -3.4 ps at FF on 8 first-stage inputs
+N), and the ECO's own timing then read a slew slack of +8.4 ps at SS where
+run M's had read -60.9 ps. The clocks item of run M read a clock slew of
+41.7 ps at TT against 60 ps. Flat timing of run M read hold -3.4 ps at FF on 8 first-stage inputs
 (``pass_in[1095]`` the worst), which meet hold by 3.1 ps or more at the top
 alone: flat, the mean arrival also counts the tiles' 45,888 registers.
 
