@@ -13,9 +13,8 @@ TILE_CONFIG = flow/ddc_tile/config.mk
 TILE_VIEWS = $(TILE_BUILD)/views
 TILE_UTILIZATION = 0.58
 TILE_MARGIN_UM = 1.08
-# taller than wide, so that the tile rows fill most of the height that the
-# SRAM block sets at the top, and the top reaches its flat utilization at
-# about 3:1 (specification, section "Floorplan")
+# taller than wide, so that the top reaches its flat utilization at about 3:1
+# (specification, section "Floorplan")
 TILE_ASPECT = 1.32
 
 # cells without a scan twin, on the command line because the platform sets the list

@@ -1,12 +1,8 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
-# The pass-through stages stand in the wide gaps after tile columns 1 and 4,
-# each bit in the row nearest its port, so that the bus keeps its bit order
-# and no bit enters the spine. The gaps split the bus into parts that fit
-# their time: 373 ps from the input budget to stage 1, a period between the
-# stages, 489 ps from stage 2 to the output budget. With the stages in the
-# west and east strips, the middle part missed by 400 to 600 ps. The columns
-# are fixed before global placement, which would else move them.
+# The pass-through stages stand in the gaps after tile columns 1 and 4, each
+# bit beside the row nearest its port. The columns are fixed before global
+# placement, which would otherwise pull them into the strips.
 
 # the register behind a port, past the inverter that a flop with only QN needs
 proc port_register {port_name} {

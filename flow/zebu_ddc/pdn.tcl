@@ -23,7 +23,7 @@ set m6_pair [expr {2 * $m6_width + $m6_spacing}]
 # Sign-off draws each tile's current from the middle of its M5 supply pins, and
 # a 0.216 um M5 strap has about 2.1 ohm/um, so one M6 pair crosses every tile at
 # its middle height. The pitch is a fifth of the distance between the two tile
-# rows' middles, about 21.6 um, so that a pair crosses the middle of both rows.
+# rows' middles, about 22.1 um, so that a pair crosses the middle of both rows.
 # The M7 straps stand at 10.8 um, since the middle pair carries most of each
 # tile's current to them.
 set core_height [expr {$core_uy - $core_ly}]

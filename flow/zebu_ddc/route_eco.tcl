@@ -1,7 +1,4 @@
-# Timing ECO on the routed top by threshold-voltage swaps between the R and L
-# flavours, which share every outline and pin shape, so that no wire changes.
-# The clock buffers that only feed late registers are taken to L first, then
-# cells on the failing data paths are swapped where every corner gains.
+# R and L cells share every outline and pin shape, so these swaps change no wire.
 
 # libraries of the three corners
 set platform $::env(PLATFORM_DIR)

@@ -1,6 +1,5 @@
-# The router leaves violations and some unrouted nets on the crowded top. The
-# routed database is kept all the same, so that the final steps write a GDS and
-# sign-off judges the layout; the count of unrouted nets goes to the log.
+# A route with unrouted nets is kept all the same, so that the final steps
+# write a GDS for sign-off to judge. The count goes to the log.
 if {![design_is_routed]} {
   set unrouted 0
   foreach net [[ord::get_db_block] getNets] {

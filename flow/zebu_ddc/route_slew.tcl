@@ -1,6 +1,4 @@
-# Nets whose far pins are over the slew limit at SS are routed again. On the
-# routed top these are repair buffers' nets that the router took round the
-# congested spine, at three to four times the length of their bounding box.
+# nets over the slew limit at SS, routed again alone
 
 # libraries of the slow corner
 set platform $::env(PLATFORM_DIR)

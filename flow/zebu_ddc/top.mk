@@ -102,12 +102,9 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG)
 	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_slew_nets.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-# Two ECO steps on the routed layout, which the final steps take as the route's
-# result: the nets over the slew limit are routed again, then cells are swapped
-# between threshold voltages for timing. Hold is aimed 7 ps past the
-# constraints, the most by which flat timing and the per-corner reference
-# registers of sign-off read the pass-through's input paths worse than the
-# ECO's own three-corner session.
+# ECO on the routed layout: slew nets, then threshold-voltage swaps
+# Hold is aimed 7 ps past the constraints, since sign-off's per-corner sessions
+# read the pass-through's inputs up to that much worse (record R09).
 ECO_HOLD_MARGIN = 7
 ECO_SETTINGS = SIGNOFF_MODE=func TOP_SDC=$(TOP_SDC) TILE_VIEWS=$(TILE_VIEWS) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
