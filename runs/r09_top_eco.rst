@@ -41,11 +41,13 @@ the worst slacks weighted, falls (and where no slew gets worse):
    their setup limit, to L, so that their clock can move;
 2. every clock buffer whose registers all lie after the mean at every corner,
    from the largest branch down, to L;
-3. cells on failing hold paths to R, the last clock buffers of their capture
-   side to L and of their launch side to R, and the capture register to L;
-   cells on failing setup paths to L, with the last clock buffers of the
-   launch side to L and of the capture side to R; three and two rounds each;
-4. the drivers of pins over the slew limit to L.
+3. cells on failing hold paths to R, the last clock buffers of the capture
+   side to L and of the launch side to R, and the capture register to L;
+4. cells on failing setup paths to L, the last clock buffers of the launch
+   side to L and of the capture side to R;
+5. the drivers of pins over the slew limit to L.
+
+Steps 3 and 4 run three rounds each, and then two rounds each again.
 
 Hold is aimed 7 ps past the constraints (``ECO_HOLD_MARGIN``). Sign-off times
 each corner in a session of its own, and at each corner the input delays count
@@ -69,7 +71,7 @@ clone in the release run, whose sign-off is record R10.
 .. list-table::
    :header-rows: 1
 
-   * - step (the ECO's own timing, three corners; M)
+   * - ECO step (run M, the ECO's own timing)
      - setup (ps)
      - setup TNS (ps)
      - hold (ps)
@@ -170,8 +172,7 @@ alone: flat, the mean arrival also counts the tiles' 45,888 registers.
      - 344 (315, 29)
      - 492 (364, 128)
 
-What the ECO cannot mend: ``pass_in[1095]``, ``[1098]`` and ``[1091]`` end
-at +0.1 ps in the ECO's own timing with every data cell on R, the capture
+Three inputs, ``pass_in[1095]``, ``[1098]`` and ``[1091]``, end at +0.1 ps in the ECO's own timing with every data cell on R, the capture
 register on L and their leaf buffer on L. The last setup round took the worst
 hold from +4.4 to +0.1 ps to bring setup from -11.6 to 0 ps in the ECO's
 timing, since the cost weighs both alike. Flat timing
