@@ -99,12 +99,14 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG)
 
 # detailed route and filler cells
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG)
-	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_slew_nets.odb $(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_slew_nets.odb \
+	  $(TOP_RESULTS)/5_5_swaps.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-# ECO on the routed layout: slew nets, then threshold-voltage swaps
+# ECO on the routed layout: slew nets, threshold-voltage swaps, hold buffers
 # Hold is aimed 7 ps past the constraints, since sign-off's per-corner sessions
-# read the pass-through's inputs up to that much worse (record R09).
+# and flat timing read the pass-through's inputs up to that much worse
+# (records R09 and R10).
 ECO_HOLD_MARGIN = 7
 ECO_SETTINGS = SIGNOFF_MODE=func TOP_SDC=$(TOP_SDC) TILE_VIEWS=$(TILE_VIEWS) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -116,11 +118,18 @@ $(TOP_RESULTS)/5_4_slew_nets.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/zebu_ddc/
 	$(call layout_script,flow/zebu_ddc/route_slew.tcl,$(TOP_BUILD)/eco/route_slew.log)
 	grep "^slew nets:" $(TOP_BUILD)/eco/route_slew.log
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_slew_nets.odb flow/zebu_ddc/route_eco.tcl $(TOP_SDC)
+$(TOP_RESULTS)/5_5_swaps.odb: $(TOP_RESULTS)/5_4_slew_nets.odb flow/zebu_ddc/route_eco.tcl $(TOP_SDC)
 	$(ECO_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT=$< ECO_OUTPUT=$@ \
 	ECO_SPEF=$(TOP_BUILD)/eco/routed.spef \
 	$(call layout_script,flow/zebu_ddc/route_eco.tcl,$(TOP_BUILD)/eco/route_eco.log)
 	grep "^eco:" $(TOP_BUILD)/eco/route_eco.log
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_swaps.odb flow/zebu_ddc/route_hold.tcl $(TOP_SDC)
+	$(ECO_SETTINGS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INPUT=$< ECO_OUTPUT=$@ \
+	ECO_SPEF=$(TOP_BUILD)/eco/hold_buffers.spef ECO_DRC=$(TOP_BUILD)/eco/hold_buffers_drc.rpt \
+	FASTROUTE_TCL=flow/zebu_ddc/fastroute.tcl \
+	$(call layout_script,flow/zebu_ddc/route_hold.tcl,$(TOP_BUILD)/eco/route_hold.log)
+	grep "^hold buffers:" $(TOP_BUILD)/eco/route_hold.log
 
 # Extraction, final report and GDS with the tiles' layout merged. Where the
 # router left violations, the report's extraction refuses the layout; the GDS
