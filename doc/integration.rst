@@ -54,11 +54,8 @@ Timing across both levels reads the top's netlist and SPEF together with the
 netlist and SPEF of each of the 16 tiles, as the project's flat timing check
 does (Verification of ZEBU-DDC, section "Checks of the layout").
 
-The tile signs off (record R07). The top does not. Its present layout is
-routed with no router violation and passes the layout trace, DRC,
-extraction, IR drop and routing checks, but misses setup by 11.5 ps and hold
-by 19.2 ps, port skew by 7.1 ps and the slew limit at 10 pins (record R08,
-run K2). Views of the top taken now describe that layout.
+Both levels sign off from one clean build, and timing across both levels
+meets setup and hold at SS and FF in both modes (record R10).
 
 Pins
 ----
@@ -193,8 +190,8 @@ are timed as one clock. Both clocks have an uncertainty of 27 ps for setup and
 8 ps for hold, and the block's cells have a derate of 0.95 early and 1.05
 late. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF.
 
-The block's registers see ``clk`` on average 592 ps after the pin at SS in
-``func`` (record R06). The port budgets count from that mean arrival, so the
+The block's registers see ``clk`` on average 542 ps after the pin at SS,
+396 ps at TT and 311 ps at FF, in both modes (record R10). The port budgets count from that mean arrival, so the
 parent's tree must take the block's ``clk`` pin as a sink with this insertion
 delay, so that the parent's registers at the block's ports are clocked with
 the block's mean arrival.
@@ -280,7 +277,7 @@ weaker driver or a larger load than these must be timed again with the block.
 
 The pass-through bus is retimed twice inside the block. Stage 1 stands in the
 gap after tile column 1, about 126 um from the west edge, and stage 2 in the
-gap after tile column 4, about 190 um from the east edge, and every bit keeps
+gap after tile column 4, about 185 um from the east edge, and every bit keeps
 the height of its pins across the die. The parent's budgets above are what
 remains of the period at the two ends.
 
@@ -402,7 +399,7 @@ tiles' M5 supply pins, and M5 straps over each SRAM reach its M4 rails.
        pair centred in each of the 4 um north and south strips
    * - top
      - M5
-     - 0.12
+     - 0.312
      - 0.072
      - 10.8
      - from 1.0 um east of the core's west edge
@@ -440,19 +437,16 @@ the 3%.
      - measured
    * - tile, from its M5 pins
      - 0.5%
-     - 0.23% on ``VDD`` and 0.26% on ``VSS``, on the earlier tile of
-       58.8 x 58.9 um core (record R02, layout C), not recorded for the
-       current tile
+     - 0.22% (1.6 mV, record R10)
    * - top, from its M7 pins to the tiles and its own cells
      - 2.5%
-     - 4.97% on both rails, 34.8 mV at ``u_tile_n6`` (record R06, earlier
-       grid), open
+     - 1.95% (13.6 mV, record R10)
    * - parent, to the block's M7 pins
      - 0%
      -
 
-The top's sign-off run gave 251.5 mW for the block, counting each tile with
-the 9.2 mW of its own run at TT (records R02 and R06). The analysis assumes
+The top's sign-off run gave 242.8 mW for the block at TT, 184.4 mW of it in
+the SRAMs, counting each tile with the 9.2 mW of its own run (record R10). The analysis assumes
 the SRAMs' power of section "SRAM model".
 
 Scan
@@ -467,9 +461,9 @@ Scan
    * - chains
      - 32, from ``scan_in[k]`` to ``scan_out[k]``
    * - length
-     - 1,801 to 1,804 flip-flops and two lockup latches a chain (record R06)
+     - 1,841 to 1,844 flip-flops and two lockup latches a chain (record R10)
    * - chain k
-     - chain k mod 2 of tile k / 2 (1,432 flip-flops, record R06), a lockup
+     - chain k mod 2 of tile k / 2 (1,432 flip-flops), a lockup
        latch beside the tile, a slice of the top's core-clock registers of
        the tile's column, a share of the west strip, a second lockup latch,
        a share of the APB registers, and a buffer at ``scan_out[k]``
@@ -491,10 +485,8 @@ Scan
 The chains link each flip-flop's QN to the next SI, so a chain's output is the
 inverse of its input wherever the count of inverting stages is odd. The count
 follows from the netlist. Every chain shifts end to end in a four-state
-simulation of the routed netlist (record R06). Hold is open on four scan
-inputs of the reduction unit, which miss it by up to 9.1 ps at FF in both
-modes, and flat timing of both levels misses hold by up to 12.2 ps at SS
-(record R06).
+simulation of the routed netlist, and the shift mode meets setup and hold at
+every corner, at the top alone and across both levels (record R10).
 
 SRAM model
 ----------
@@ -552,3 +544,11 @@ Run records
      - tile clock tree, routing and sign-off
    * - R06
      - top route, GDS and the first whole sign-off of the top
+   * - R07
+     - top floorplan with SRAM rows, return and metadata buffers
+   * - R08
+     - routed top without router violations, power grid
+   * - R09
+     - timing ECO on the routed top
+   * - R10
+     - hold buffers, the release build and its sign-off

@@ -337,7 +337,9 @@ mean arrival over the top's registers, so a port register must lie within the
 port skew window (5% of the period, 44.4 ps) of it. After routing, a timing
 ECO moves the buffers of branches whose registers all arrive after the mean
 to the faster L cells of the same outline, which brings the pass-through's
-first stage from up to 53.7 ps to within the window at SS (record R09).
+first stage from up to 53.7 ps to within the window at SS (record R09). Paths
+that stay short of hold after the swaps get a buffer beside their launching
+side, which for the pass-through inputs is the west strip (record R10).
 
 Scan
 ----
@@ -359,8 +361,8 @@ is then: its tile chain, a lockup latch on ``clk`` beside the tile, its slice,
 its share of the west strip, a second lockup latch on ``clk`` and its share of
 the APB registers. The ten flip-flops of the reset synchronizers have an
 asynchronous clear and stay out of the chains; in test their outputs are
-bypassed from the reset pins by ``scan_mode``. The placed top has 32 chains
-of 1,802 to 1,805 flip-flops with two latches each.
+bypassed from the reset pins by ``scan_mode``. The routed top has 32 chains
+of 1,841 to 1,844 flip-flops with two latches each (record R10).
 
 Tile port budgets
 -----------------
@@ -458,7 +460,7 @@ top: it counts the nets whose pins span each cut, against the horizontal
 tracks left after the supply straps and under the macros' obstructions, and
 the signal nets of each SRAM against the vertical tracks of its channel.
 Every cut and channel keeps at least 15% of its tracks spare. On the
-placement of record R08:
+placement of the release build (record R10):
 
 .. list-table::
    :header-rows: 1
@@ -470,34 +472,34 @@ placement of record R08:
      - spare
    * - east edge of tile column 1
      - 126.4
-     - 2,964
+     - 2,953
      - 4,994
      - 41%
    * - middle of select SRAM 1
      - 170.5
-     - 2,958
+     - 2,950
      - 4,377
-     - 32%
+     - 33%
    * - middle of coefficient SRAM 0
      - 258.0
-     - 2,957
+     - 2,946
      - 4,377
-     - 32%
+     - 33%
    * - middle of coefficient SRAM 3
      - 338.1
-     - 2,522
+     - 2,520
      - 4,377
      - 42%
    * - east edge of tile column 4
      - 408.7
-     - 2,057
+     - 2,054
      - 4,994
      - 59%
    * - pin channel of each SRAM (M3 and M5)
      - 
      - 267
-     - 476 to 483
-     - 44%
+     - 468 to 475
+     - 43% to 44%
 
 The whole cuts keep a third of their tracks, but the spine alone does not:
 where an SRAM row narrows it to 26.7 um, the spine carries about 1,900 nets
