@@ -102,8 +102,3 @@ tile's own sign-off folder, so the check had no tile run to read. Its record
 of the figures counted no tile power (96.1 mW for 242.8 mW) and was not
 kept. Both levels were therefore signed off again from a clean
 clone in the release build below, which wrote ``runs/signoff.csv``.
-
-Release 1.0
------------
-
-@RELEASE@
