@@ -240,10 +240,11 @@ of the routed top (records R06 to R09).
      - high
      - A scripted ECO on the routed layout swaps cells between R and L of one
        outline: late clock branches to L, hold paths to R, aimed 7 ps past
-       the constraints.
+       the constraints. Paths still short get a hold buffer in the west
+       strip.
      - sign-off of record R09, run M: hold +3.1 ps at FF, port skew 35.3 ps;
-       flat timing still reads hold -3.4 ps at FF on 8 of these inputs
-       (listed in ``signoff/pending``)
+       flat timing read hold -4.6 ps at FF until hold buffers were added
+       beside the launching side, then +2.9 ps (record R10, run R10-P)
    * - D28
      - Five clock pins of the reduction unit's line buffer reached 70 ps of
        slew at TT against 60 ps, because the tree builder aimed at the

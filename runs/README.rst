@@ -269,3 +269,33 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - 12,395
      - r09_top_eco.rst
+   * - R09-N
+     - top
+     - new routes for the slew nets and ECO, not signed off in its own run
+     - 0.0 (ECO timing)
+     - 0
+     - -6.8 against the 7 ps margin (ECO timing)
+     - 2,832
+     - 0
+     - 
+     - r09_top_eco.rst
+   * - R10-N
+     - both (clean build of R09-N)
+     - sign-off, SIGNOFF PASS at both levels; flat timing fails
+     - 0.0
+     - 0
+     - +3.1 (flat -4.6)
+     - 2,832
+     - 0
+     - 12,395.0
+     - r10_release.rst
+   * - R10-P
+     - top
+     - hold buffers, sign-off, SIGNOFF FAIL (levels, a copied tile)
+     - 0.0
+     - 0
+     - +4.5 (flat +2.9)
+     - 2,832
+     - 0
+     - 12,402.9
+     - r10_release.rst
