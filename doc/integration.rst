@@ -5,8 +5,7 @@ ZEBU-DDC is placed in the chip as one hard block, ``zebu_ddc``, of
 594.2 x 190.6 um on ASAP7. It holds 16 copies of the hardened evaluation tile
 ``ddc_tile`` and eight SRAMs of the kit's ``fakeram_256x128`` model. The block
 routes on M1 to M7, so the parent's wires over it and its connection to the
-block's supply use M8 and above. This document gives what the parent needs to
-place, connect, time, power and test the block. The behaviour at the ports is
+block's supply use M8 and above. The behaviour at the ports is
 the subject of the interface document (Interface of ZEBU-DDC), and the design
 itself of the specification (ZEBU-DDC specification).
 

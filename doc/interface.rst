@@ -3,8 +3,7 @@ Interface of ZEBU-DDC
 
 ZEBU-DDC is seen from outside through five valid/ready interfaces on the core
 clock ``clk``, an APB slave on ``apb_pclk``, the 1,200-bit pass-through bus and
-the scan pins. This document gives every rule that a testbench needs to check
-the block from its ports. The arithmetic and the memory formats are in the
+the scan pins. The arithmetic and the memory formats are in the
 specification, sections "Arithmetic" and "Memory formats".
 
 Transfers

@@ -5,10 +5,9 @@ Record R08 left the routed top (run K2) with hold misses at the pass-through's
 first stage, port skew over its window on the same registers, setup misses at
 the reduction unit's first stage and ten pins over the slew limit. An ECO that
 padded the hold misses with buffers had cost up to 150 ps of setup, because
-the 8 um gap that holds the first stage has no room left. This record covers
-the ECO stage that replaced it (``flow/zebu_ddc/route_eco.tcl``, run by the
-target ``5_route.odb`` of ``flow/zebu_ddc/top.mk`` between filler insertion
-and the final report) and the sign-off of its result.
+the 8 um gap that holds the first stage has no room left. It was replaced by
+threshold-voltage swaps (``flow/zebu_ddc/route_eco.tcl``), which run on the
+routed layout after filler insertion and ahead of the final report.
 
 Diagnosis
 ---------
