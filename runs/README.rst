@@ -299,3 +299,13 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - 12,402.9
      - r10_release.rst
+   * - R10 (release 1.0)
+     - both, clean clone of df6a8e6
+     - ``make signoff``, ``make handoff``, ``signoff run --release``: SIGNOFF PASS at both levels
+     - 0.0
+     - 0
+     - +4.5 (flat +2.9)
+     - 2,832
+     - 0
+     - 12,402.9
+     - r10_release.rst

@@ -140,7 +140,8 @@ Recorded run
 
 The same layout C was run again whole with ``--record`` at commit d67f86e,
 which wrote ``runs/signoff.csv`` and gave ``SIGNOFF PASS ddc_tile``. The
-report's lines are in ``runs/signoff_ddc_tile.txt``.
+report's lines were kept in ``runs/signoff_ddc_tile.txt``, which now holds
+the release run of record R10.
 
 Taller tile
 -----------

@@ -100,5 +100,77 @@ flat-timing``). Its sign-off failed only on ``levels``::
 The tile of that working tree was copied from the build of R10-N, without the
 tile's own sign-off folder, so the check had no tile run to read. Its record
 of the figures counted no tile power (96.1 mW for 242.8 mW) and was not
-kept. Both levels were therefore signed off again from a clean
-clone in the release build below, which wrote ``runs/signoff.csv``.
+kept. Both levels were therefore signed off again from a clean clone in the
+release build below.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit df6a8e6. A clean clone of it, with an empty HOME and
+``build/`` an empty folder, ran ``make signoff THREADS=8`` in 70.5 minutes and
+exited 0, then ``make handoff THREADS=4`` (exit 0, 19 views, each read back)
+and ``signoff run signoff/NAME.toml --release`` on each level. Later commits
+change documents, records and comments only. From ``make signoff``::
+
+    SIGNOFF PASS ddc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zebu_ddc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    scan shift: PASS, 2 of 2 chains pass, 2864 scan flops, longest chain 1432, 0 flops outside, 1 s
+    scan shift: PASS, 32 of 32 chains pass, 58955 scan flops, longest chain 1844, 0 flops outside, 5 s
+    flat timing of zebu_ddc with its ddc_tile instances, mode func, fast corner (FF), propagated clocks
+    hold WNS 2.9 ps, TNS 0.0 ps
+    flat timing of zebu_ddc with its ddc_tile instances, mode shift, fast corner (FF), propagated clocks
+    hold WNS 2.9 ps, TNS 0.0 ps
+    slice figure: 1699 of 1716 registers (99.0%) within two rows (0.54 um) of their sites, farthest 0.75 um, 0 missing
+    slice figure: 2400 of 2400 registers (100.0%) within two rows (0.54 um) of their sites, farthest 0.00 um, 0 missing
+    RESET X PASS
+    PASS utilization 53.1% of 111568.7 um2 core (top cells and taps 12897.8 um2, SRAMs 11235.8 um2, 16 tiles x 2192.6 um2; target 52%)
+    PASS slvt_share 0.0% (0 of 80647 cells)
+
+From the release runs (the checks' lines are in ``runs/signoff_ddc_tile.txt``
+and ``runs/signoff_zebu_ddc.txt``)::
+
+    SIGNOFF PASS ddc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zebu_ddc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's figures equal those of run R10-P, and the tile's those of R10-N:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ddc_tile``
+     - ``zebu_ddc``
+   * - setup at SS
+     - +18.7 ps
+     - 0.0 ps
+   * - hold at FF, TT, SS
+     - +12.2, +22.2, +34.4 ps
+     - +4.5, +12.8, +17.1 ps
+   * - port skew, clock slew at TT
+     - 8.7 ps, 31.6 ps
+     - 35.3 ps, 41.7 ps
+   * - mean clock arrival at SS
+     - 202 ps
+     - 542 ps
+   * - static IR drop
+     - 0.22%
+     - 1.95%
+   * - power at TT
+     - 9.2 mW
+     - 242.9 mW, the 16 tiles included
+   * - placed cells, cell area
+     - 13,847, 2,170.7 um2
+     - 80,647, 12,402.9 um2
+   * - wire length, router violations, DRC
+     - 82,004 um, 0, 0
+     - 2,377,315 um, 0, 0
+
+The release runs compare their figures with ``runs/signoff.csv`` as it stood
+in the release commit, written by the ``--record`` run of R09 run M, and every
+figure lay within 2% of it. ``signoff`` refuses ``--record`` together with
+``--release``, and no separate ``--record`` run of the release layout was made,
+so the file still holds run M's figures.
+
+What stays open: the global route's overflow against its adjusted capacity
+(2,832 tracks, record R08), which sign-off does not judge, and every figure
+that rests on the SRAM's typical-only abstract model.
