@@ -168,8 +168,9 @@ The top's figures equal those of run R10-P, and the tile's those of R10-N:
 The release runs compare their figures with ``runs/signoff.csv`` as it stood
 in the release commit, written by the ``--record`` run of R09 run M, and every
 figure lay within 2% of it. ``signoff`` refuses ``--record`` together with
-``--release``, and no separate ``--record`` run of the release layout was made,
-so the file still holds run M's figures.
+``--release``, so two further whole runs with ``--record`` on the same clone
+(``SIGNOFF PASS`` at both levels) then rewrote ``runs/signoff.csv`` with the
+release layout's figures, the tile's included.
 
 What stays open: the global route's overflow against its adjusted capacity
 (2,832 tracks, record R08), which sign-off does not judge, and every figure
