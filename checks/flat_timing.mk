@@ -12,15 +12,12 @@ TOP_FINAL_SPEF ?= build/zebu_ddc/results/asap7/zebu_ddc/base/6_final.spef
 TILE_FINAL_V ?= build/ddc_tile/results/asap7/ddc_tile/base/6_final.v
 TILE_FINAL_SPEF ?= build/ddc_tile/results/asap7/ddc_tile/base/6_final.spef
 
-# the trial switch of the flat timing script stays out of every target
-unexport FLAT_TIMING_TEST_NO_TOP_SPEF
-
-FLAT_ENV = FLOW_HOME=$(FLOW_HOME) TOP_DESIGN=zebu_ddc TILE_DESIGN=ddc_tile CLOCKS="clk apb_pclk" \
+FLAT_ENV = FLOW_HOME=$(FLOW_HOME) TOP_DESIGN=zebu_ddc TILE_DESIGN=ddc_tile CLOCKS="clk apb_pclk" TILE_CLOCKS=clk \
   MACRO_LIBS=$(FLAT_SRAM_LIB) SDC=$(FLAT_SDC) TOP_NETLIST=$(TOP_FINAL_V) TOP_SPEF=$(TOP_FINAL_SPEF) \
   TILE_NETLIST=$(TILE_FINAL_V) TILE_SPEF=$(TILE_FINAL_SPEF)
 
 # flat timing of the top with its tiles, one corner a session
-FLAT_RUNS = func-slow func-fast shift-slow shift-fast
+FLAT_RUNS = func-slow func-typical func-fast shift-slow shift-typical shift-fast
 FLAT_TARGETS = $(addprefix flat-timing-,$(FLAT_RUNS))
 .PHONY: flat-timing flat-timing-bad $(FLAT_TARGETS)
 
@@ -31,7 +28,7 @@ $(FLAT_TARGETS): flat-timing-%: flow/common/flat_timing.tcl $(FLAT_SDC)
 	$(FLAT_ENV) SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	REPORT=$(FLAT_BUILD)/flat_timing_$(subst -,_,$*).txt \
 	$(call layout_script,flow/common/flat_timing.tcl,$(FLAT_BUILD)/flat_timing_$(subst -,_,$*).log)
-	grep -E '^(setup|hold|flat timing)' $(FLAT_BUILD)/flat_timing_$(subst -,_,$*).txt
+	grep -E '^(clock [^ ]+ all:|setup|hold|flat timing)' $(FLAT_BUILD)/flat_timing_$(subst -,_,$*).txt
 
 # $(call flat_timing_bad,NAME,REASON,SETTINGS): the run on damaged inputs must fail, and for that reason
 flat_timing_bad = \
@@ -42,20 +39,25 @@ flat_timing_bad = \
 	  { echo "flat timing failed for another reason than $(1):"; grep "^FAIL" $(FLAT_BUILD)/bad/$(1).txt; exit 1; }
 
 # the same check on a missing tile SPEF, a tile SPEF without every tenth net,
-# a core clock without its port, and a shift clock of 500 ps
+# a core clock without its port, a shift clock of 500 ps, and a tile netlist
+# whose clock port is cut from its tree
 flat-timing-bad: flow/common/flat_timing.tcl $(FLAT_SDC)
 	mkdir -p $(FLAT_BUILD)/bad
 	awk '/^\*D_NET/ {nets++; skip = nets % 10 == 0} !skip; /^\*END/ {skip = 0}' $(TILE_FINAL_SPEF) > $(FLAT_BUILD)/bad/tile_cut.spef
+	sed 's/(clk)/(clk_cut)/' $(TILE_FINAL_V) > $(FLAT_BUILD)/bad/tile_no_clock.v
 	sed 's/-period $$core_period \[get_ports clk\]/-period $$core_period/' $(FLAT_SDC) > $(FLAT_BUILD)/bad/virtual_clock.sdc
 	sed 's/set core_period 10000/set core_period 500/' $(FLAT_SDC) > $(FLAT_BUILD)/bad/short_period.sdc
 	cmp -s $(FLAT_SDC) $(FLAT_BUILD)/bad/virtual_clock.sdc && { echo "the core clock was not taken off its port"; exit 1; } || true
 	cmp -s $(FLAT_SDC) $(FLAT_BUILD)/bad/short_period.sdc && { echo "the shift period was not shortened"; exit 1; } || true
+	cmp -s $(TILE_FINAL_V) $(FLAT_BUILD)/bad/tile_no_clock.v && { echo "the tile clock was not cut"; exit 1; } || true
 	$(call flat_timing_bad,missing,missing file: $(FLAT_BUILD)/bad/no_such.spef,\
 	  SIGNOFF_MODE=func CORNER=slow TILE_SPEF=$(FLAT_BUILD)/bad/no_such.spef)
 	$(call flat_timing_bad,unannotated,unannotated: [0-9]* tile drivers,\
 	  SIGNOFF_MODE=func CORNER=slow TILE_SPEF=$(FLAT_BUILD)/bad/tile_cut.spef)
 	$(call flat_timing_bad,clock,clock,SIGNOFF_MODE=func CORNER=slow SDC=$(FLAT_BUILD)/bad/virtual_clock.sdc)
 	$(call flat_timing_bad,setup,setup,SIGNOFF_MODE=shift CORNER=slow SDC=$(FLAT_BUILD)/bad/short_period.sdc)
+	$(call flat_timing_bad,tile_clock,clock clk u_tile_n0: registers 0,\
+	  SIGNOFF_MODE=func CORNER=typical TILE_NETLIST=$(FLAT_BUILD)/bad/tile_no_clock.v)
 	@echo "flat timing: every damaged input was caught"
 
 # lane and pass-through registers against their scripted sites after routing

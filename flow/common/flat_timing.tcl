@@ -30,25 +30,18 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 if {$mode ni {func shift}} {
   fail "mode '$mode' is neither func nor shift"
 }
-if {$corner ni {slow fast}} {
-  fail "corner '$corner' is neither slow nor fast"
+if {$corner ni {slow typical fast}} {
+  fail "corner '$corner' is none of slow, typical and fast"
 }
 
-# The top's parasitics may be left out for a trial on a placed top only. The
-# make targets never do so, and the report then names the top as unannotated.
-set top_unannotated [expr {[info exists ::env(FLAT_TIMING_TEST_NO_TOP_SPEF)] && $::env(FLAT_TIMING_TEST_NO_TOP_SPEF) eq "1"}]
-set inputs {SDC TOP_NETLIST TILE_NETLIST TILE_SPEF}
-if {!$top_unannotated} {
-  lappend inputs TOP_SPEF
-}
-foreach name $inputs {
+foreach name {SDC TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "missing input: $name not given"
   } elseif {![file readable $::env($name)]} {
     fail "missing file: $::env($name) ($name)"
   }
 }
-foreach name {FLOW_HOME TOP_DESIGN TILE_DESIGN CLOCKS MACRO_LIBS} {
+foreach name {FLOW_HOME TOP_DESIGN TILE_DESIGN CLOCKS TILE_CLOCKS MACRO_LIBS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "missing input: $name not given"
   }
@@ -66,9 +59,9 @@ if {[llength $failures]} {
   finish
 }
 
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 note "flat timing of $::env(TOP_DESIGN) with its $::env(TILE_DESIGN) instances, mode $mode, $corner corner ($tag), propagated clocks"
-note "top: $::env(TOP_NETLIST), [expr {$top_unannotated ? "no parasitics (trial without the top's SPEF)" : $::env(TOP_SPEF)}]"
+note "top: $::env(TOP_NETLIST), $::env(TOP_SPEF)"
 note "tile: $::env(TILE_NETLIST), $::env(TILE_SPEF)"
 
 # libraries of the corner, all three threshold flavours; the SRAMs have a typical view only
@@ -102,7 +95,7 @@ foreach tile $tiles {
     fail "unannotated: the tile's SPEF on $tile: $message"
   }
 }
-if {!$top_unannotated && [catch {read_spef $::env(TOP_SPEF)} message]} {
+if {[catch {read_spef $::env(TOP_SPEF)} message]} {
   fail "unannotated: the top's SPEF: $message"
 }
 
@@ -160,11 +153,7 @@ if {[dict get $counts tile,none] + [dict get $counts tile,part] > 0} {
   fail "unannotated: [expr {[dict get $counts tile,none] + [dict get $counts tile,part]}] tile drivers, such as [join [dict get $examples tile] ", "]"
 }
 if {[dict get $counts top,none] + [dict get $counts top,part] > 0} {
-  if {$top_unannotated} {
-    note "the top is unannotated in this trial run"
-  } else {
-    fail "unannotated: [expr {[dict get $counts top,none] + [dict get $counts top,part]}] top drivers, such as [join [dict get $examples top] ", "]"
-  }
+  fail "unannotated: [expr {[dict get $counts top,none] + [dict get $counts top,part]}] top drivers, such as [join [dict get $examples top] ", "]"
 }
 
 # The tree is built, so the port budgets count from its mean arrival. In the
@@ -193,10 +182,54 @@ with_output_to_variable clock_check { set clocks_clean [check_setup -verbose -no
 if {!$clocks_clean} {
   fail "clock missing at register clock pins or several on one: [string trim [join [lrange [split $clock_check \n] 0 4] " "]]"
 }
-with_output_to_variable endpoint_check { check_setup -unconstrained_endpoints }
+
+# clock arrival and skew at the register clock pins, by level
+note "clock arrival: late arrival of the rising edge at each register clock pin, propagated clocks, the constraints' late derate"
+foreach name $::env(CLOCKS) {
+  if {[get_clocks -quiet $name] eq ""} {
+    continue
+  }
+  set arrivals [dict create]
+  set unread {}
+  foreach pin [all_registers -clock [get_clocks $name] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      lappend unread [get_full_name $pin]
+      continue
+    }
+    set level [lindex [split [get_full_name $pin] /] 0]
+    dict lappend arrivals [expr {$level in $tiles ? $level : "top"}] $arrival
+    dict lappend arrivals all $arrival
+  }
+  if {[llength $unread]} {
+    fail "clock $name: no arrival at [llength $unread] register clock pins, such as [join [lrange $unread 0 4] ", "]"
+  }
+  set levels [expr {$name in $::env(TILE_CLOCKS) ? [list top {*}$tiles all] : {top all}}]
+  foreach level $levels {
+    if {![dict exists $arrivals $level]} {
+      fail "clock $name $level: registers 0"
+      continue
+    }
+    set values [dict get $arrivals $level]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    note [format "clock %s %s: registers %d, arrival min/mean/max %.1f/%.1f/%.1f ps, skew %.1f ps" $name $level \
+      [llength $values] $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}]]
+  }
+}
+
+# unconstrained endpoints, by name
+with_output_to_variable endpoint_check { check_setup -unconstrained_endpoints -verbose }
 set unconstrained 0
 regexp {There (?:is|are) (\d+) unconstrained endpoint} $endpoint_check -> unconstrained
 note "unconstrained endpoints: $unconstrained"
+set endpoints [regexp -all -inline -line {^\s+(\S+)\s*$} $endpoint_check]
+foreach {line endpoint} $endpoints {
+  note "unconstrained endpoint: $endpoint"
+}
+if {[llength $endpoints] / 2 != $unconstrained} {
+  fail "unconstrained endpoints: $unconstrained counted, [expr {[llength $endpoints] / 2}] named"
+}
 
 # slack
 set setup_wns [worst_slack -max]
