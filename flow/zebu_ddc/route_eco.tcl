@@ -43,9 +43,6 @@ proc cost {} {
   set hold [slack_ps min]
   expr {-[tns_ps max] - [tns_ps min] - 20 * min($setup, 0) - 20 * min($hold, 0)}
 }
-proc slew_slack {} {
-  sta::max_slew_check_slack
-}
 proc summary {label} {
   foreach side {max min} {
     with_output_to_variable text [list report_checks -path_delay $side -group_path_count 3 -format end]
@@ -54,29 +51,34 @@ proc summary {label} {
     }
   }
   puts [format "eco: %-22s setup %8.1f ps (tns %9.1f)  hold %8.1f ps (tns %9.1f)  slew slack %7.1f ps" \
-    $label [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min] [slew_slack]]
+    $label [slack_ps max] [tns_ps max] [slack_ps min] [tns_ps min] [sta::max_slew_check_slack]]
 }
 
 # swap a cell to the other flavour, and back again if the figures got worse
-proc flavour {master vt} {
-  regsub {_[RL]$} $master "_$vt" other
-  return $other
-}
-proc try_swap {inst vt {goal timing}} {
+# The slew goal judges the slew at one pin rather than the worst slew slack.
+proc try_swap {inst vt {goal timing} {pin ""}} {
   set master [[$inst getMaster] getName]
   if {![regexp {_[RL]$} $master] || [string index $master end] eq $vt} {
     return 0
   }
   set cost_before [cost]
-  set slew_before [slew_slack]
-  set cell [get_cells [string map {\\ ""} [$inst getName]]]
-  replace_cell $cell [flavour $master $vt]
-  set slew_after [slew_slack]
-  set cost_after [cost]
-  if {$goal eq "skew"} {
-    set better [expr {$cost_after <= $cost_before + 0.05 && $slew_after >= min($slew_before, 0)}]
+  if {$goal eq "slew"} {
+    set slew_before [get_property $pin slew_max]
   } else {
-    set better [expr {$cost_after < $cost_before - 0.05 && $slew_after >= min($slew_before, 0)}]
+    set slew_before [sta::max_slew_check_slack]
+  }
+  set cell [get_cells [string map {\\ ""} [$inst getName]]]
+  replace_cell $cell [regsub {_[RL]$} $master "_$vt"]
+  if {$goal eq "slew"} {
+    set better [expr {[get_property $pin slew_max] < $slew_before && [cost] <= $cost_before + 0.05}]
+  } else {
+    set slew_after [sta::max_slew_check_slack]
+    set cost_after [cost]
+    if {$goal eq "skew"} {
+      set better [expr {$cost_after <= $cost_before + 0.05 && $slew_after >= min($slew_before, 0)}]
+    } else {
+      set better [expr {$cost_after < $cost_before - 0.05 && $slew_after >= min($slew_before, 0)}]
+    }
   }
   if {$better} {
     incr ::swaps($vt)
@@ -206,17 +208,6 @@ proc sinks_below {net} {
 set below {}
 sinks_below [$block findNet [get_full_name [get_ports clk]]]
 
-proc least_lateness {sinks} {
-  global lateness
-  set least 1e9
-  foreach sink $sinks {
-    dict for {corner late} [dict get $lateness $sink] {
-      set least [expr {min($least, $late)}]
-    }
-  }
-  return $least
-}
-
 # data paths into late registers
 # A late register that is also short of setup at its data input cannot move
 # to the mean until that path is faster.
@@ -251,7 +242,13 @@ dict for {buffer sinks} $below {
 foreach entry [lsort -integer -decreasing -index 1 $branches] {
   set buffer [lindex $entry 0]
   set sinks [dict get $below $buffer]
-  if {[least_lateness $sinks] < $late_limit} continue
+  set least 1e9
+  foreach sink $sinks {
+    dict for {corner late} [dict get $lateness $sink] {
+      set least [expr {min($least, $late)}]
+    }
+  }
+  if {$least < $late_limit} continue
   set inst [$block findInst $buffer]
   if {![string match *_R [[$inst getMaster] getName]]} continue
   set probe [get_pins [lindex $sinks 0]]
@@ -277,22 +274,6 @@ repair max L 2
 # slew at the input pins of long nets
 # The driver of each pin over its slew limit is taken to L where that pin's
 # slew falls and the timing holds.
-proc swap_for_slew {inst pin} {
-  set master [[$inst getMaster] getName]
-  if {![string match *_R $master]} {
-    return 0
-  }
-  set cost_before [cost]
-  set slew_before [get_property $pin slew_max]
-  set cell [get_cells [string map {\\ ""} [$inst getName]]]
-  replace_cell $cell [flavour $master L]
-  if {[get_property $pin slew_max] < $slew_before && [cost] <= $cost_before + 0.05} {
-    incr ::swaps(L)
-    return 1
-  }
-  replace_cell $cell $master
-  return 0
-}
 with_output_to_variable lines [list report_check_types -max_slew -violators]
 foreach line [split $lines "\n"] {
   if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-} $line -> inst pin]} {
@@ -300,7 +281,7 @@ foreach line [split $lines "\n"] {
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin_object] -filter "direction == output"] {
       set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
       if {$inst ne "NULL"} {
-        swap_for_slew $inst $pin_object
+        try_swap $inst L slew $pin_object
       }
     }
   }

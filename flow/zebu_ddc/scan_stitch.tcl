@@ -106,9 +106,11 @@ for {set column 0} {$column < 8} {incr column} {
 
 # West strip and APB shares by height, matched to the scan_out pins by height,
 # each running east to west so that the last flop is the one nearest the pin.
-set pin_order [lsort -integer -index 1 [lmap chain [lsearch -all [lrepeat $chains x] x] {
-  list $chain [lindex [pin_centre "scan_out\[$chain\]"] 1]
-}]]
+set pin_order {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend pin_order [list $chain [lindex [pin_centre "scan_out\[$chain\]"] 1]]
+}
+set pin_order [lsort -integer -index 1 $pin_order]
 set west_shares [split_equal [lsort -integer -index 1 $west_flops] $chains]
 set apb_shares [split_equal [lsort -integer -index 1 $apb_flops] $chains]
 set west_of [dict create]
