@@ -9,8 +9,9 @@ them passes in the sign-off's bench check unless the row says otherwise.
 Rows D1 to D10 come from the first review of the plan against the
 requirements and D11 to D16 from the second. D17 comes from the first
 placement of the top, D18 to D24 from the review of the changed floorplan
-(SRAM rows at different x, record R07), and D25 to D29 from the sign-off runs
-of the routed top (records R06 to R09).
+(SRAM rows at different x, record R07), D25 to D29 from the sign-off runs
+of the routed top (records R06 to R09), and D30 from the floorplan as built
+against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +262,16 @@ of the routed top (records R06 to R09).
        with the rest of the layout fixed (30 to 127 um).
      - the step's own timing in run N of record R09 (slew slack +8.4 ps);
        sign-off of the release build, record R10
+   * - D30
+     - The requirements place the SRAMs in a spine of top logic between the
+       two tile rows. As a 4 x 2 block across the spine they left the router
+       2,945 violations and two open nets in the middle of the spine (record
+       R06).
+     - high
+     - The floorplan departs from the requirements and keeps the SRAMs in
+       the tile rows, the coefficient SRAMs after n3 and the select SRAMs
+       after s1 (D18). The departure and its reason are stated in the
+       ZEBU-DDC specification, section "Floorplan".
+     - global route of record R07 (overflow from 39,881 to 23,274 tracks);
+       the routed top without router violations since record R08, and the
+       release sign-off, record R10

@@ -444,9 +444,43 @@ the 3%.
      - 0%
      -
 
-The top's sign-off run gave 242.8 mW for the block at TT, 184.4 mW of it in
-the SRAMs, counting each tile with the 9.2 mW of its own run (record R10). The analysis assumes
-the SRAMs' power of section "SRAM model".
+The release sign-off gave 242.9 mW for the block at TT on the testbench's
+workload (record R10). Of this, 184.4 mW is counted in the macros, the 16
+tiles and the eight SRAMs, and the rest in the top's own cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - part
+     - power (mW)
+     - figure used
+   * - 16 tiles
+     - 146.8
+     - 9.17 mW each, from the tile's own sign-off run
+   * - eight SRAMs
+     - 37.6
+     - 25.6 mW from the model's typical view (3.2 mW each) and 1.5 mW
+       added to each SRAM (estimate)
+   * - top, combinational cells
+     - 43.0
+     -
+   * - top, sequential cells
+     - 10.8
+     -
+   * - top, clock network
+     - 4.7
+     -
+   * - total
+     - 242.9
+     -
+
+The power figure and the IR analysis use the same figures. Sign-off adds the
+1.5 mW per SRAM that the requirements assume for IR drop to the power of the
+model's typical view rather than putting it in its place, so each SRAM counts
+with about 4.7 mW in both, and the IR analysis reports the same total of
+0.243 W on each rail. Each tile counts with the 9.17 mW of its own run in
+both.
 
 Scan
 ----
@@ -511,8 +545,9 @@ and must be redone with the real macro's views. The figures are estimates.
      - its layout merged at the eight sites, then DRC and LVS of the
        merged block
    * - power
-     - 1.5 mW per SRAM in the IR analysis (estimate)
-     - IR drop run again with the macro's power
+     - the typical view's power and 1.5 mW more per SRAM, in the power
+       figure and the IR analysis alike (estimate, section "Supply")
+     - power and IR drop run again with the macro's own power figures
 
 .. list-table::
    :header-rows: 1

@@ -417,6 +417,28 @@ to the east, facing a 10 um channel of its own. No x-range is covered by
 macros in both rows, so M2 and M4 run east-west through at least 26.7 um of
 spine everywhere, and the gaps after tile columns 1 and 4 line up in both rows.
 
+This floorplan departs from the one in the requirements, where the two tile
+rows stand around a spine of top logic and SRAMs. The tile rows, the mirrored
+south row and the port edges are kept, but the SRAMs stand in the tile rows
+and the spine holds top logic only. The SRAMs first stood together as a 4 x 2
+block across the spine between tile columns 3 and 4, since a single row along
+the spine would have needed them turned by 90 degrees (Design review, row
+D13). The block left only a 10 um gap for M2 and M4 over 94 um of the die's
+length, and each of its shared channels took the pins of two SRAMs, 534
+signals against 553 vertical M3 and M5 tracks (3% spare). Its global route
+overflowed by 39,881 tracks, 20,892 of them on M6 over the block, and the
+router stopped with 2,945 violations and two open nets in the middle of the
+spine, at x = 250 to 330 um (record R06). With one SRAM row in each tile row,
+the global route's overflow fell to 23,274 tracks (8,165 on M6), each SRAM's
+own channel kept 52% of its tracks spare, and the cut through the middle of a
+coefficient SRAM kept 26% (3,102 nets against 4,218 tracks) where it had kept
+16% (3,042 against 3,621, record R07). The same run also changed the power
+grid, the tile's pins and the tree's slew aim, so only its route and cut
+figures are credited to the floorplan. The cost is a narrower spine where an
+SRAM row faces a tile row (24 um in record R07, 26.7 um as built), which the
+cut table below follows. The top has routed without a router violation since
+record R08.
+
 .. list-table::
    :header-rows: 1
 
@@ -451,14 +473,10 @@ spine everywhere, and the gaps after tile columns 1 and 4 line up in both rows.
      - 4 um
      - port buffers, ``row_ctrl``, the ``out_pop`` buffer trees
 
-The first arrangement, a 4 x 2 SRAM block between tile columns 3 and 4, left
-only a 10 um gap for M2 and M4 over 94 um of the die's length, and each of its
-shared channels took the pins of two SRAMs (534 signals against 553 vertical
-M3 and M5 tracks). Its global route overflowed by 39,881 tracks there (record
-R06). The cut table below is written by ``make top-cuts`` from the placed
-top: it counts the nets whose pins span each cut, against the horizontal
-tracks left after the supply straps and under the macros' obstructions, and
-the signal nets of each SRAM against the vertical tracks of its channel.
+The cut table below is written by ``make top-cuts`` from the placed top: it
+counts the nets whose pins span each cut, against the horizontal tracks left
+after the supply straps and under the macros' obstructions, and the signal
+nets of each SRAM against the vertical tracks of its channel.
 Every cut and channel keeps at least 15% of its tracks spare. On the
 placement of the release build (record R10):
 
