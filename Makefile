@@ -207,7 +207,8 @@ ci-tile: tile-place tile-place-checks tile-place-checks-bad tile-place-equiv til
 
 # the top needs the routed tile's views, then runs through placement; the routed
 # tile also serves the scan shift and bit-slice checks
-ci-top: tile-views top-place top-floorplan-check scan-shift-tile scan-shift-tile-bad slice-figure-tile slice-figure-bad
+ci-top: tile-views top-place top-floorplan-check scan-shift-tile scan-shift-tile-bad slice-figure-tile slice-figure-bad \
+  hold-buffers-tile hold-buffers-bad
 	TILE_DEF=$(TILE_RESULTS)/6_final.def TOP_DEF=build/zebu_ddc/zebu_ddc_placed.def TILE_VIEWS=$(TILE_VIEWS) checks/floorplan_bad.sh
 	signoff run signoff/zebu_ddc.toml --early build/zebu_ddc/zebu_ddc_placed.def --out build/ci/top_early
 
@@ -234,7 +235,7 @@ reset-x-bad:
 # Sign-off: both levels to GDS, the sign-off command on each level, whole, and the
 # project's own checks. Every step runs, and the target fails if any step failed.
 OWN_CHECKS = scan-shift-tile scan-shift-top flat-timing slice-figure-tile slice-figure-top reset-x \
-  tile-final-check top-final-check
+  tile-final-check top-final-check hold-buffers-tile hold-buffers-top
 
 .PHONY: signoff tile-final-check top-final-check
 signoff: tile-views top-final
@@ -243,6 +244,27 @@ signoff: tile-views top-final
 	signoff run signoff/zebu_ddc.toml || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "FAILED $$check"; status=1; }; done; \
 	exit $$status
+
+# hold buffers in the final layouts, at most half of release 1.0's (1,528 and 5,336)
+HOLD_BUFFER_LIMITS = tile=764 top=2668
+.PHONY: hold-buffers-tile hold-buffers-top hold-buffers-bad
+hold-buffers-tile hold-buffers-top: hold-buffers-%: checks/hold_buffers.tcl
+	ODB=$(if $(filter tile,$*),$(TILE_RESULTS),$(TOP_RESULTS))/6_final.odb LEVEL=$* REPORT=build/hold_buffers_$*.txt \
+	LIMIT=$(patsubst $*=%,%,$(filter $*=%,$(HOLD_BUFFER_LIMITS))) \
+	$(call layout_script,checks/hold_buffers.tcl,build/hold_buffers_$*.log)
+	grep -E '^(total|hold buffers)' build/hold_buffers_$*.txt
+
+# the count must fail over a limit of one buffer, and on a layout without hold buffers
+hold-buffers-bad: checks/hold_buffers.tcl
+	if ODB=$(TILE_RESULTS)/6_final.odb LEVEL=tile REPORT=build/hold_buffers_bad.txt LIMIT=1 \
+	  $(LAYOUT) -exit -no_init -threads $(THREADS) checks/hold_buffers.tcl > build/hold_buffers_bad.log 2>&1; \
+	then echo "hold buffer count passed over a limit of one"; exit 1; fi
+	grep -q "^FAIL .* over the limit of 1" build/hold_buffers_bad.txt
+	if ODB=$(TILE_RESULTS)/3_place.odb LEVEL=tile REPORT=build/hold_buffers_bad.txt \
+	  $(LAYOUT) -exit -no_init -threads $(THREADS) checks/hold_buffers.tcl > build/hold_buffers_bad.log 2>&1; \
+	then echo "hold buffer count passed on a layout without hold buffers"; exit 1; fi
+	grep -q "^FAIL no hold buffer" build/hold_buffers_bad.txt
+	@echo "hold buffer count: both damaged inputs were caught"
 
 # floorplan, SLVT and scan targets on the final layouts
 tile-final-check: $(TILE_RESULTS)/6_final.def
