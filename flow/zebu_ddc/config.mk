@@ -39,16 +39,6 @@ export POST_DETAIL_PLACE_TCL = flow/zebu_ddc/place_repair.tcl
 # data paths, and the port budgets count from the mean arrival. The slew aim
 # of 45 ps at SS keeps the clock pins under the 60 ps limit at TT.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 45
-export PRE_CTS_TCL = flow/zebu_ddc/clock_trunk.tcl
-export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_R
-export CLOCK_TRUNK_SEGMENT_UM = 150
-export CLOCK_TRUNK_LEVELS = 3
-export CLOCK_PORT_DELAY_CELLS = BUFx2_ASAP7_75t_R
-# gate copies of at most 12 registers within 16 um keep the gated nets under
-# the slew aim without a tree of their own
-export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_R
-export CLOCK_GATE_SQUARE_UM = 16
-export CLOCK_GATE_FANOUT = 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/zebu_ddc/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)

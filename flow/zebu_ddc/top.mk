@@ -85,7 +85,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 
 # floorplan, pins, macros, power grid, pass-through columns
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
-    $(TOP_BUILD)/outline.mk $(TOP_CONFIG) $(TOP_SCRIPTS)
+    $(TOP_BUILD)/outline.mk $(TOP_CONFIG) $(TOP_SCRIPTS) $(TILE_VIEWS)/ddc_tile_fast.lib
 	$(TOP_FLOW) clean_floorplan
 	$(TOP_FLOW) floorplan
 
@@ -93,7 +93,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG)
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) place
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) flow/zebu_ddc/clock_trunk.tcl flow/common/clock_gates.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG)
 	$(TOP_FLOW) clean_cts clean_route
 	$(TOP_FLOW) grt
 
