@@ -34,10 +34,6 @@ if {$mode eq "shift"} {
 } elseif {$mode eq "func"} {
   # functional use: scan idle
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  # The flow's run leaves scan_en free so that both modes' paths are repaired.
-  # Both modes hold it constant, so its own paths to the SE pins need no hold.
-  set_false_path -hold -from [get_ports scan_en]
 }
 
 # drivers and loads

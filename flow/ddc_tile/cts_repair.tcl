@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(TILE_TIMING_SDC)
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] .. common scan_order.tcl]
 estimate_parasitics -placement
 repair_timing_helper -setup
 
