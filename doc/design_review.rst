@@ -10,8 +10,9 @@ Rows D1 to D10 come from the first review of the plan against the
 requirements and D11 to D16 from the second. D17 comes from the first
 placement of the top, D18 to D24 from the review of the changed floorplan
 (SRAM rows at different x, record R07), D25 to D29 from the sign-off runs
-of the routed top (records R06 to R09), and D30 from the floorplan as built
-against the requirements.
+of the routed top (records R06 to R09), D30 from the floorplan as built
+against the requirements, and D31 to D37 from the review of the designed
+clock trunk of record R12 against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +276,64 @@ against the requirements.
      - global route of record R07 (overflow from 39,881 to 23,274 tracks);
        the routed top without router violations since record R08, and the
        release sign-off, record R10
+   * - D31
+     - The ports' own tap, hung on the trunk behind one ``BUFx2``, put the
+       return buffer 50 ps ahead of the mean arrival at SS, outside the
+       44.4 ps port skew window, and the pass-through's first stage at 43 ps,
+       before routing.
+     - high
+     - The tap's feed cells were chosen by timing so that its earliest
+       register leads the mean by 35 ps at SS. The trunk was then withdrawn
+       (D36), and the balanced tree keeps the port registers at the mean.
+     - tree-stage trials of record R12 (earliest register 35.3 ps ahead)
+   * - D32
+     - A mean arrival of 450 ps at SS needs the taps at about 240 ps, but the
+       farthest tap is 558 um from a pin at x = 0 and the trunk's six stages
+       took 340 to 364 ps, so the top's registers came to 549 to 569 ps.
+     - high
+     - None within this pin position. The least insertion delay is derived
+       in the specification, section "Clock distribution"; a pin in the
+       middle of the north edge would give about 440 ps and is left to the
+       parent.
+     - tree-stage trials of record R12; the mean arrival of every sign-off
+       run (``clock_arrival_clk_func_SS_ns``)
+   * - D33
+     - Registers of the early ports' tap feeding registers of the normal taps
+       through one scan step (QN to SI) need about 96 ps of data delay at SS
+       with 58 ps of skew between the taps, and have about 80 ps.
+     - medium
+     - Withdrawn with the trunk (D36). With the balanced tree, scan chains
+       are reordered by clock leaf instead.
+     - the tile's and the top's hold buffer counts, records R11 and R12
+   * - D34
+     - Each clock gate copy switches its clock input at every edge: 1,028
+       copies of ``ICGx5`` add about 1 mW by estimate.
+     - medium
+     - Measured at the tree stage, the copies raised the clock network from
+       7.0 to 10.2 mW (``ICGx2``: 12.5 mW). Gate copies are not used at
+       either level.
+     - tree-stage power estimate of record R12; tile runs R11-E to R11-K
+       (0.34 to 0.71 mW more per tile)
+   * - D35
+     - A tile whose insertion delay changes by one level of its tree (about
+       37 ps) moves every top register of a separately built tap against
+       the tiles, and no ECO on the routed top can move the tap trees.
+     - medium
+     - Withdrawn with the trunk (D36). The balanced tree is built against
+       the tiles' views of the same build.
+     - flat timing of every ``make signoff`` (clock arrival by tile)
+   * - D36
+     - The tree builder does not balance separate tap nets: at the tree
+       stage the taps stood within 7 ps, but after global routing they
+       drifted to 399 to 414 ps, the mean arrival to 613 ps at SS, and the
+       global route's repair added 3,343 hold buffers.
+     - high
+     - The designed trunk is withdrawn; the balanced tree stays, and hold is
+       mended at its causes (specification, section "Hold repair").
+     - run R12-A, record R12
+   * - D37
+     - The ports' tap's ``BUFx2`` drives about 80 um of wire, about 110 ps
+       of slew at SS against the 60 ps limit at TT.
+     - low
+     - Withdrawn with the trunk (D36).
+     - none: the trunk did not reach routing

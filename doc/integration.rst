@@ -190,10 +190,46 @@ are timed as one clock. Both clocks have an uncertainty of 27 ps for setup and
 late. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF.
 
 The block's registers see ``clk`` on average 542 ps after the pin at SS,
-396 ps at TT and 311 ps at FF, in both modes (record R10). The port budgets count from that mean arrival, so the
-parent's tree must take the block's ``clk`` pin as a sink with this insertion
-delay, so that the parent's registers at the block's ports are clocked with
-the block's mean arrival.
+396 ps at TT and 311 ps at FF, in both modes (sign-off of release 1.0, record
+R10). The port budgets count from that mean arrival, so the parent's tree must
+take the block's ``clk`` pin as a sink with this insertion delay, so that the
+parent's registers at the block's ports are clocked with the block's mean
+arrival. The pin stands on the west edge at the spine (y = 95.3 um); the
+parent drives it with a transition no slower than a ``BUFx4_ASAP7_75t_R``
+into the pin, and ``apb_pclk`` beside it.
+
+Flat timing of the release layouts gives the late arrival at every register
+clock pin of the top and of the 16 tiles, with the 5% late derate (record
+R11), the same in ``func`` and ``shift``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - registers
+     - SS: min / mean / max (ps)
+     - TT
+     - FF
+   * - top, ``clk`` (12,925)
+     - 545.3 / 571.3 / 610.6
+     - 392.3 / 414.6 / 453.7
+     - 302.8 / 324.8 / 364.4
+   * - tiles, ``clk`` (16 x 2,864), range of the tiles' means
+     - 545.6 to 586.8
+     - 397.7 to 425.1
+     - 313.1 to 332.0
+   * - all, ``clk`` (58,749)
+     - 533.4 / 564.5 / 610.6
+     - 389.7 / 409.6 / 453.7
+     - 302.8 / 320.7 / 364.4
+   * - top, ``apb_pclk`` (288)
+     - 114.7 / 116.1 / 117.2
+     - 81.4 / 82.7 / 84.1
+     - 63.1 / 64.5 / 66.0
+
+The skew over all ``clk`` registers is 77.1 ps at SS and 61.6 ps at FF, and
+within one tile 21.9 ps and 11.7 ps. Each tile's own tree adds 202 ps at SS
+after its ``clk`` pin.
 
 .. list-table::
    :header-rows: 1

@@ -331,15 +331,66 @@ Flip-flops have synchronous resets, except the reset synchronizers, because
 no ASAP7 scan flip-flop has an asynchronous reset. Clock gates are ``ICGx*``
 cells behind ``ddc_clock_gate``, whose test enable is ``scan_en``.
 
-The top's tree is built with a skew bound of 40 ps and balanced against the
-tiles' insertion delay from their timing views. Port budgets count from the
-mean arrival over the top's registers, so a port register must lie within the
-port skew window (5% of the period, 44.4 ps) of it. After routing, a timing
-ECO moves the buffers of branches whose registers all arrive after the mean
-to the faster L cells of the same outline, which brings the pass-through's
-first stage from up to 53.7 ps to within the window at SS (record R09). Paths
-that stay short of hold after the swaps get a buffer beside their launching
-side, which for the pass-through inputs is the west strip (record R10).
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the west edge at the spine (x = 0, y = 95.3 um) and must
+reach 16 tile clock pins, the middles of the tiles' spine-facing edges at
+x = 43.6 to 558.5 um, and 12,861 registers, 62 clock gates and eight SRAM
+clock pins of the top. Each tile has a tree of its own with an insertion delay
+of 202 ps at SS, which its timing views carry, and the top's registers that
+exchange data with the tiles must be clocked with the tiles' registers. The
+least insertion delay that this floorplan allows is therefore the delay from
+the pin to the farthest tile pin, 558 um east and 20 um off the spine, plus
+the tile's 202 ps. A trunk of ``BUFx24_ASAP7_75t_R`` stages on M6 with
+repeaters every 150 um reached equal taps over the tile columns at 340 to 364
+ps at SS at best (six stages of about 40 ps of cell delay and 20 to 30 ps of
+wire each, record R12), which puts the top's registers at about 550 ps at SS,
+against the stock tree's 542 ps. A mean arrival of 450 ps at SS needs the taps
+at about 240 ps, which this pin position does not allow at these stage delays.
+A pin in the middle of the north edge (x = 298 um) would bring the farthest
+tap to about 356 um and the mean to about 440 ps; it moves a port that the
+parent places, so it is left open.
+
+The top's tree is built by the tree builder over the whole clock with a skew
+bound of 40 ps and balanced against the tiles' insertion delay from their
+views. Port budgets count from the mean arrival over the top's registers, so
+a port register must lie within the port skew window (5% of the period,
+44.4 ps) of it at every corner. After routing, a timing ECO moves the buffers
+of branches whose registers all arrive after the mean to the faster L cells
+of the same outline (record R09), and paths that stay short of hold get a
+buffer beside their launching side (record R10).
+
+A designed trunk was built and withdrawn (record R12): clock gates copied per
+16 um square, an H-tree of equal branches along the spine to eight taps, the
+tree builder on the taps alone, and the port registers on a ninth tap set
+ahead of the mean by timing. At the tree stage it balanced the taps within
+7 ps and took the tree stage's hold buffers from 4,679 to about 2,100 to
+3,050, but the tree builder does not balance separate tap nets against each
+other, the 1,028 to 1,259 gate copies raised the clock network's power by
+about 3.2 mW, and after global routing the taps drifted to 399 to 414 ps and
+the hold buffers rose to 5,554. The specification therefore keeps the
+balanced tree and takes hold at its causes instead (section "Hold repair").
+
+Hold repair
+~~~~~~~~~~~
+
+The tile mends hold at the tree stage with one of the larger delay cells
+(``HB3`` and ``HB4``) for each endpoint rather than with chains of the
+smallest buffers, and its scan chains are reordered after the tree is built
+so that the registers of one clock leaf follow each other, because a step
+from QN to SI without skew meets hold by itself. The tile aims 9 ps of hold
+past its constraints: 3 ps for the flow's estimate against sign-off's
+extraction at FF (15 ps aimed and 12.2 ps signed off in record R10) and 6 ps
+that hold inside a block loses in the top's flat timing. The tile's input
+registers keep about one delay cell each, because their inputs may change at
+the mean arrival (minimum input delay 0) and they are clocked behind their
+clock gate, later than the mean (record R11).
+
+The top keeps release 1.0's repair: the tree stage aims 0 ps past the
+constraints and the routed ECO step 7 ps (record R10). The same changes at
+the top cut its hold buffers by a fifth but left the routed layout 54 ps
+short of setup and of hold, and were not kept (record R12).
 
 Scan
 ----

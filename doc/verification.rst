@@ -260,10 +260,19 @@ seen to fail on damaged inputs.
        enable tied to 0 (``make scan-shift-tile-bad``)
    * - flat timing (``make flat-timing``)
      - the top's netlist and parasitics with all 16 tiles' netlists, each
-       tile with its own parasitics, at SS and FF in ``func`` and ``shift``,
-       one corner a session; every driver must be annotated
+       tile with its own parasitics, at SS, TT and FF in ``func`` and
+       ``shift``, one corner a session; every driver must be annotated; the
+       clock arrival and skew over the top's registers, each tile's and all
+       together, and the unconstrained endpoints by name
      - a missing or thinned tile SPEF, a clock off its port, a short shift
-       period (``make flat-timing-bad``)
+       period, a tile netlist whose clock port is cut (``make
+       flat-timing-bad``)
+   * - hold buffers (``make hold-buffers-tile hold-buffers-top``)
+     - hold buffers of each final layout by path class, traced to their
+       endpoints and launch points; at most half of release 1.0's count
+       (tile 764, top 2,668)
+     - a limit of one buffer, and a placed layout without hold buffers
+       (``make hold-buffers-bad``)
    * - bit-slice figure (``make slice-figure-tile slice-figure-top``)
      - lane pipeline registers of the tile and pass-through registers of the
        top against their scripted sites in the final database; at least 95%
