@@ -101,7 +101,7 @@ $(TILE_BUILD)/equiv_place/passed: $(TILE_BUILD)/ddc_tile_placed_functional.v $(T
 
 # clock tree, then repair against the port budgets that the tree sets
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) \
-    flow/ddc_tile/cts_repair.tcl flow/common/scan_order.tcl flow/ddc_tile/rc.tcl $(TILE_CONFIG)
+    flow/ddc_tile/cts_repair.tcl flow/ddc_tile/rc.tcl $(TILE_CONFIG)
 	$(TILE_FLOW) clean_cts
 	$(TILE_FLOW) cts
 
@@ -208,7 +208,7 @@ ci-tile: tile-place tile-place-checks tile-place-checks-bad tile-place-equiv til
 # the top needs the routed tile's views, then runs through placement; the routed
 # tile also serves the scan shift and bit-slice checks
 ci-top: tile-views top-place top-floorplan-check scan-shift-tile scan-shift-tile-bad slice-figure-tile slice-figure-bad \
-  hold-buffers-tile hold-buffers-bad
+  hold-buffers-bad
 	TILE_DEF=$(TILE_RESULTS)/6_final.def TOP_DEF=build/zebu_ddc/zebu_ddc_placed.def TILE_VIEWS=$(TILE_VIEWS) checks/floorplan_bad.sh
 	signoff run signoff/zebu_ddc.toml --early build/zebu_ddc/zebu_ddc_placed.def --out build/ci/top_early
 

@@ -37,10 +37,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/ddc_tile/cts_repair.tcl
 export TILE_TIMING_SDC = constraints/ddc_tile.sdc
 
-# hold margin in ps: 3 for the flow's estimate against sign-off's extraction at FF
-# (15 aimed, 12.2 signed off in record R10) and 6 that hold inside a block loses
-# in the top's flat timing
-export HOLD_SLACK_MARGIN = 9
+# hold margin in ps: the fast corner's correlation with sign-off, and the 4 to 6 ps
+# that hold inside a block loses at the top
+export HOLD_SLACK_MARGIN = 15
 
 # setup margin in ps for the hold cells that global-route repair adds and for extraction
 export SETUP_SLACK_MARGIN = 10
