@@ -309,3 +309,63 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - 12,402.9
      - r10_release.rst
+   * - R11-C
+     - tile
+     - sign-off, SIGNOFF PASS; delay cells for hold, margin 9 ps (833 hold buffers)
+     - +17.5
+     - 0
+     - +7.9
+     - 
+     - 0
+     - 2,142.3
+     - r11_hold_measured.rst
+   * - R11-N
+     - tile
+     - sign-off, record fails; chains by clock leaf, scan_en free of hold (569 hold buffers)
+     - +46.3
+     - 0
+     - +4.8
+     - 
+     - 0
+     - 2,123.9
+     - r11_hold_measured.rst
+   * - R12-E
+     - tile
+     - sign-off, goals and record fail; chains by clock leaf (546 hold buffers)
+     - +23.9
+     - 0
+     - +7.7
+     - 
+     - 0
+     - 2,127.0
+     - r11_hold_measured.rst
+   * - R12-A
+     - top
+     - global route; designed trunk, stopped (5,554 hold buffers)
+     - -42.7 (placement estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r12_top_clock.rst
+   * - R12-D
+     - top (release tile)
+     - routed with ECO steps; chains by clock leaf, delay cells (4,319 hold buffers)
+     - -23.5 (ECO timing)
+     - -41.3
+     - -20.5 (ECO timing)
+     - 2,667
+     - 0
+     - 
+     - r12_top_clock.rst
+   * - R12-I
+     - top (tile of R12-E)
+     - routed with ECO steps, release 1.0's top flow (9,501 hold buffers at global route)
+     - -38.3 (ECO timing)
+     - -781.2
+     - +1.0 (ECO timing)
+     - 10,533
+     - 0
+     - 
+     - r12_top_clock.rst

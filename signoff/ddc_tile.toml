@@ -65,3 +65,8 @@ what = "constant_output"
 names = ["range_min[15]", "range_min[14]", "range_max[15]", "range_max[14]",
          "out_data[31]", "out_data[30]", "out_data[71]", "out_data[70]", "out_data[111]", "out_data[110]", "out_data[151]", "out_data[150]"]
 reason = "a depth is never above 1.0, so the FP32 sign bit and the top exponent bit are 0"
+
+# release 1.1: power at TT 3% under release 1.0's 9.17 mW
+[[goal]]
+figure = "power_mw"
+max = 8.90

@@ -138,3 +138,13 @@ scheme = "other"
 from = ["apb_presetn"]
 modes = ["func"]
 reason = "the APB reset reaches the APB registers only through the asynchronous clear of its synchronizer, as the core reset does in the core domain"
+
+# release 1.1: power at TT 3% under release 1.0's 242.9 mW, and the tree's
+# mean arrival at SS
+[[goal]]
+figure = "power_mw"
+max = 235.6
+
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+max = 0.450
