@@ -184,10 +184,14 @@ both sign-off modes hold them constant. Hold buffers are counted by
        routed setup -65.3 ps, -38.3 ps after the ECO steps; latency 329 to
        573 ps against 352 to 579 ps
    * - R12-J
-     - release 1.0's flow at both levels with the new checks
-     - 
-     - 
-     - 
+     - release 1.0's flow at both levels with the new checks (commit
+       b700713)
+     - 4,679
+     - 548
+     - 5,335; ``make signoff THREADS=8`` in 71.6 minutes: SIGNOFF OPEN at
+       both levels, open only on the release 1.1 goals (and the top's
+       ``levels`` on the tile's goal); every own check passes but the two
+       hold buffer counts
 
 In run R12-D, the port class fell from 3,922 to 2,130 buffers and the scan
 class from 680 to 368, but the top-to-top data class rose from 169 to 1,440
@@ -216,3 +220,14 @@ What stays open
 - The mean arrival of 450 ps at SS, which needs the ``clk`` pin nearer the
   middle of the tile columns (specification, section "Clock distribution").
 - The power goals of both levels.
+
+Run R12-J gave release 1.0's figures again: tile 9.1742 mW, setup +18.7 ps,
+hold +12.2 ps; top 242.89 mW, setup 0.0 ps, hold +4.5 ps, mean arrival
+0.542 ns at SS. The report's lines::
+
+    SIGNOFF OPEN ddc_tile (not signed off): 27 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN zebu_ddc (not signed off): 28 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+    fail power_mw: 242.89 (at most 235.6)
+    fail clock_arrival_clk_func_SS_ns: 0.54208 (at most 0.45)
+    clock clk all: registers 58749, arrival min/mean/max 533.4/564.5/610.6 ps, skew 77.1 ps
+    FAIL 5335 hold buffers, over the limit of 2668
