@@ -370,27 +370,27 @@ ahead of the mean by timing. At the tree stage it balanced the taps within
 other, the 1,028 to 1,259 gate copies raised the clock network's power by
 about 3.2 mW, and after global routing the taps drifted to 399 to 414 ps and
 the hold buffers rose to 5,554. The specification therefore keeps the
-balanced tree and takes hold at its causes instead (section "Hold repair").
+balanced tree (section "Hold repair" gives what was tried on hold instead).
 
 Hold repair
 ~~~~~~~~~~~
 
-The tile mends hold at the tree stage with one of the larger delay cells
-(``HB3`` and ``HB4``) for each endpoint rather than with chains of the
-smallest buffers, and its scan chains are reordered after the tree is built
-so that the registers of one clock leaf follow each other, because a step
-from QN to SI without skew meets hold by itself. The tile aims 9 ps of hold
-past its constraints: 3 ps for the flow's estimate against sign-off's
-extraction at FF (15 ps aimed and 12.2 ps signed off in record R10) and 6 ps
-that hold inside a block loses in the top's flat timing. The tile's input
-registers keep about one delay cell each, because their inputs may change at
-the mean arrival (minimum input delay 0) and they are clocked behind their
-clock gate, later than the mean (record R11).
+The tile mends hold at the tree stage with the delay cells (``HB*``), which
+the platform bars with the other weak cells, and aims 15 ps past its
+constraints: the fast corner's correlation with sign-off and the 4 to 6 ps
+that hold inside a block loses in the top's flat timing. The top's tree stage
+aims 0 ps and its routed ECO step 7 ps (record R10).
 
-The top keeps release 1.0's repair: the tree stage aims 0 ps past the
-constraints and the routed ECO step 7 ps (record R10). The same changes at
-the top cut its hold buffers by a fifth but left the routed layout 54 ps
-short of setup and of hold, and were not kept (record R12).
+Most hold buffers stand at the inputs of the top's port registers and the
+pass-through's first stage, which may change at the mean arrival (minimum
+input delay 0) while their registers are clocked up to 70 ps later with the
+late derate, and at the tile's input registers, clocked behind their clock
+gate (record R11). A tile repair with a margin of 9 ps (3 ps for the flow's
+estimate against sign-off's extraction at FF and 6 ps for flat timing), one
+``HB3`` or ``HB4`` for each endpoint and scan chains reordered by clock leaf
+took the tile from 1,528 to 546 hold buffers, but the top built on that tile
+missed setup after routing; the same changes at the top took it to 4,319
+with the same result (record R12). Both levels keep release 1.0's repair.
 
 Scan
 ----
