@@ -302,9 +302,8 @@ clock trunk of record R12 against the requirements.
        through one scan step (QN to SI) need about 96 ps of data delay at SS
        with 58 ps of skew between the taps, and have about 80 ps.
      - medium
-     - Withdrawn with the trunk (D36). With the balanced tree, scan chains
-       are reordered by clock leaf instead.
-     - the tile's and the top's hold buffer counts, records R11 and R12
+     - Withdrawn with the trunk (D36).
+     - the top's hold buffer count of every ``make signoff`` (record R12)
    * - D34
      - Each clock gate copy switches its clock input at every edge: 1,028
        copies of ``ICGx5`` add about 1 mW by estimate.
