@@ -3,5 +3,11 @@
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
+
+# pass-through repeaters, then the branches that they leave unbuffered
+source [file join [file dirname [info script]] pass_repeaters.tcl]
+estimate_parasitics -placement
+repair_design
+detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
