@@ -511,6 +511,11 @@ tiles and the eight SRAMs, and the rest in the top's own cells:
      - 242.9
      -
 
+The layout of commit 34abe1b, with the pass-through's repeaters planned for
+power (record R13), draws 236.7 mW on the same workload: the top's
+combinational cells take 36.9 mW, its sequential cells 10.9 mW and its clock
+network 4.5 mW, and the macros are counted as above.
+
 The power figure and the IR analysis use the same figures. Sign-off adds the
 1.5 mW per SRAM that the requirements assume for IR drop to the power of the
 model's typical view rather than putting it in its place, so each SRAM counts

@@ -390,7 +390,11 @@ estimate against sign-off's extraction at FF and 6 ps for flat timing), one
 ``HB3`` or ``HB4`` for each endpoint and scan chains reordered by clock leaf
 took the tile from 1,528 to 546 hold buffers, but the top built on that tile
 missed setup after routing; the same changes at the top took it to 4,319
-with the same result (record R12). Both levels keep release 1.0's repair.
+with the same result (record R12). At the top, delay cells alone in the tree
+stage's repair halve its count, but the global route's repair, which bars
+them again, then buffers the whole top anew; and feeding stage 1's leaf
+buffers from their parent's input spreads stage 1 over 49 ps without saving
+buffers (record R13). Both levels keep release 1.0's repair.
 
 Scan
 ----
@@ -618,6 +622,17 @@ rows and the SRAM rows on M6. Bits 0 to 599 stand beside the south tile row
 and bits 600 to 1199 beside the north row, none beside the spine, since the
 spine's horizontal tracks are taken by the broadcast, the fill data and the
 SRAM read data where an SRAM row narrows it (record R08).
+
+The bus switches about half its bits every cycle in the sustained workload,
+so its repeaters are planned for power rather than left to the timing
+repair, which put one in every gap between macros, about every 55 um, with
+150 to 280 ps of slack to spare (record R13). After the placement's repair,
+each segment from a stage register gets one repeater beside the register and
+one in a gap between macros at most every 115 um along the bit's row:
+``BUFx4f`` between the stages and ``BUFx6f`` towards ``pass_out``. The
+repeaters and their nets are kept from later repair. The span and the cells
+come from global-route estimates at SS, which read 32 to 42 fF on a 115 um
+hop, about 60 ps more pessimistic than sign-off's extraction.
 
 RTL freeze
 ----------

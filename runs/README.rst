@@ -369,3 +369,73 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - 
      - r12_top_clock.rst
+   * - R13-B
+     - top
+     - tree stage; placement without timing-driven repair (18,461 buffers on the pass-through)
+     - -1.7 (placement estimate)
+     - -1.7
+     - 
+     - 
+     - 
+     - 
+     - r13_top_power.rst
+   * - R13-C
+     - top
+     - global route; pass-through repeaters repaired again after the tree (19,037 buffers on the bus), stopped
+     - 
+     - 
+     - 
+     - 3,683
+     - 
+     - 
+     - r13_top_power.rst
+   * - R13-C2
+     - top
+     - global route; repeaters kept, ``BUFx2`` between the stages (6,768 hold buffers at global route)
+     - -75.2 (global-route estimate)
+     - -4,626.5
+     - 
+     - 3,053
+     - 
+     - 
+     - r13_top_power.rst
+   * - R13-E, R13-F2
+     - top
+     - global route; one delay cell per hold endpoint at the tree stage, stopped (180,155 buffers, setup -966 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r13_top_power.rst
+   * - R13-F1
+     - top
+     - global route; repeaters kept, ``BUFx4f`` and ``BUFx6f``
+     - -76.7 (global-route estimate)
+     - -3,869.4
+     - 
+     - 14,592
+     - 
+     - 
+     - r13_top_power.rst
+   * - R13-G
+     - top
+     - tree stage; stage 1's leaf buffers on their parent's input (4,500 hold buffers against 4,176)
+     - +13.9 (placement estimate)
+     - 
+     - +7.3 (placement estimate)
+     - 
+     - 
+     - 
+     - r13_top_power.rst
+   * - R13
+     - top (release tile)
+     - sign-off, SIGNOFF FAIL on the record before the ``--record`` run, goals open (236.72 mW)
+     - +3.4
+     - 0
+     - +4.4
+     - 14,592
+     - 0
+     - 11,449
+     - r13_top_power.rst
