@@ -625,14 +625,14 @@ SRAM read data where an SRAM row narrows it (record R08).
 
 The bus switches about half its bits every cycle in the sustained workload,
 so its repeaters are planned for power rather than left to the timing
-repair, which put one in every gap between macros, about every 55 um, with
-150 to 280 ps of slack to spare (record R13). After the placement's repair,
+repair, which put one in every gap between macros, about every 55 um, and
+left a median slack of 150 to 280 ps (record R13). After the placement's repair,
 each segment from a stage register gets one repeater beside the register and
-one in a gap between macros at most every 115 um along the bit's row:
+one in a gap between macros at most every 115 um along the bit's row, with
 ``BUFx4f`` between the stages and ``BUFx6f`` towards ``pass_out``. The
 repeaters and their nets are kept from later repair. The span and the cells
 come from global-route estimates at SS, which read 32 to 42 fF on a 115 um
-hop, about 60 ps more pessimistic than sign-off's extraction.
+hop and left 60 to 70 ps less slack on the bus than sign-off's extraction.
 
 RTL freeze
 ----------

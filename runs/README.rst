@@ -439,3 +439,33 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - 11,449
      - r13_top_power.rst
+   * - R13-H
+     - top
+     - tree stage; the segment from ``pass_in`` planned too (5,514 hold buffers against 4,181, 76.5 mW estimated against 72.8), stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r13_top_power.rst
+   * - R13-I
+     - top
+     - global route; ``BUFx4f`` towards ``pass_out`` too (73.9 mW estimated against 74.2, 4,504 hold buffers)
+     - -113.9 (global-route estimate)
+     - -4,062.7
+     - 
+     - 13,913
+     - 
+     - 
+     - r13_top_power.rst
+   * - R13-M
+     - both
+     - clean ``make signoff`` of commit f33fb2a, SIGNOFF OPEN at both levels on the goals alone (65.0 minutes)
+     - tile +18.7, top +3.4
+     - 0
+     - tile +12.2, top +4.4
+     - 14,592
+     - 0
+     - tile 2,171, top 11,449
+     - r13_top_power.rst

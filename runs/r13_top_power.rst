@@ -30,10 +30,10 @@ figures), with the sign-off power run's figures and the slack at SS in
      - +78.1 / +151.7
 
 Between the stages and towards ``pass_out`` the bus has a repeater in every
-gap between macros, about every 55 um, mostly ``BUFx4`` to ``BUFx16f``, with
-150 to 280 ps of slack left. These buffers come from the design repair at
-placement (29,550 buffers for slew, capacitance and wire length over the
-whole top) and from the timing repair after it and after the tree, which
+gap between macros, about every 55 um, mostly ``BUFx4`` to ``BUFx16f``, and
+their median slack is 150 to 280 ps. These buffers come from the design
+repair at placement (29,550 buffers for slew, capacitance and wire length
+over the whole top) and from the timing repair after it and after the tree, which
 sizes and buffers every path, met ones too. Global placement is not their
 cause: without timing-driven placement (run R13-B) the tree stage had 18,461
 buffers on the bus against 17,692, and the top's estimated power fell by only
@@ -92,6 +92,13 @@ hop, 342 ps of slew at ``BUFx2``'s outputs and -116.8 ps of setup between
 the stages, which the repair could not mend on the kept nets. ``BUFx4f``
 between the stages and ``BUFx6f`` towards the port (run R13-F1) left
 +164.2 ps and +8.6 ps at the worst bit at global route.
+
+The segment from ``pass_in`` to stage 1 was planned the same way in run
+R13-H, with ``BUFx6f`` and the hop into stage 1 left free for hold repair.
+Its repeaters are faster than the repair's chain at FF, so the tree stage's
+hold repair put 5,514 buffers against 4,181, and the top's estimated power
+at the tree stage rose from 72.8 to 76.5 mW. It was stopped, and that
+segment keeps the repair's buffers.
 
 Hold at the tree stage
 ----------------------
@@ -187,13 +194,35 @@ the same layout then gave the same figures, ``SIGNOFF OPEN`` on the goals and
 Between the stages the bus now costs 12.95 mW against 18.41. Towards
 ``pass_out`` the two ``BUFx6f`` a bit cost as much as the repair's 4.6 mixed
 buffers did: switching the wire is most of it (1.98 uW of switching against
-0.78 uW internal for each ``BUFx6f``), so a smaller cell there would save
-under 1 mW. The power goal of 235.6 mW is missed by 1.1 mW.
+0.78 uW internal for each ``BUFx6f``). With ``BUFx4f`` there (run R13-I,
+global route only) the estimated power fell by 0.3 mW and the bus's worst
+slack towards ``pass_out`` read -4.5 ps at global route, so a smaller cell
+does not make up the 1.1 mW by which the power goal of 235.6 mW is missed.
 
-The global route's repair added 1,635 hold buffers against release 1.0's 548,
-1,197 of them on ``raw_n_data`` and ``raw_s_data`` between the tiles' output
-registers and the ports, where the release had none; why these paths lost
-hold at global route was not traced. The hold count rose from 5,335 to
-5,830. The global route's overflow rose from
-2,832 to 14,592 tracks over the adjusted capacity (its first pass took 14 s),
-and the detailed router still finished with no violation.
+The hold count rose from 5,335 to 5,830. The global route's repair added
+1,635 hold buffers against release 1.0's 548, and the final netlist has 1,197
+on ``raw_n_data`` and ``raw_s_data``, between the tiles' output registers and
+the ports, where the release had none; why these paths lost hold was not
+traced. The global route's overflow rose from 2,832 to 14,592 tracks over
+the adjusted capacity (its first pass took 14 s), and the detailed router
+still finished with no violation.
+
+Clean build R13-M
+-----------------
+
+A clean clone of commit f33fb2a, with an empty HOME and an empty
+``build/``, ran ``make signoff THREADS=8`` in 65.0 minutes. Both levels gave
+the same figures as above (tile 9.1742 mW, setup +18.7 ps, hold +12.2 ps;
+top 236.72 mW, setup +3.4 ps, hold +4.4 ps), and every own check passed but
+the two hold buffer counts::
+
+    SIGNOFF OPEN ddc_tile (not signed off): 27 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN zebu_ddc (not signed off): 28 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+    scan shift: PASS, 2 of 2 chains pass, 2864 scan flops, longest chain 1432, 0 flops outside, 1 s
+    scan shift: PASS, 32 of 32 chains pass, 58955 scan flops, longest chain 1844, 0 flops outside, 7 s
+    flat timing, func, SS: setup WNS 0.3 ps; FF: hold WNS 4.6 ps (the same in shift)
+    slice figure: 1699 of 1716 registers (99.0%) within two rows (0.54 um) of their sites
+    slice figure: 2400 of 2400 registers (100.0%) within two rows (0.54 um) of their sites
+    RESET X PASS
+    FAIL 1528 hold buffers, over the limit of 764
+    FAIL 5830 hold buffers, over the limit of 2668
