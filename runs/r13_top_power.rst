@@ -214,13 +214,17 @@ A clean clone of commit f33fb2a, with an empty HOME and an empty
 ``build/``, ran ``make signoff THREADS=8`` in 65.0 minutes. Both levels gave
 the same figures as above (tile 9.1742 mW, setup +18.7 ps, hold +12.2 ps;
 top 236.72 mW, setup +3.4 ps, hold +4.4 ps), and every own check passed but
-the two hold buffer counts::
+the two hold buffer counts (``shift`` gave the same hold figures)::
 
     SIGNOFF OPEN ddc_tile (not signed off): 27 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF OPEN zebu_ddc (not signed off): 28 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults
     scan shift: PASS, 2 of 2 chains pass, 2864 scan flops, longest chain 1432, 0 flops outside, 1 s
     scan shift: PASS, 32 of 32 chains pass, 58955 scan flops, longest chain 1844, 0 flops outside, 7 s
-    flat timing, func, SS: setup WNS 0.3 ps; FF: hold WNS 4.6 ps (the same in shift)
+    flat timing of zebu_ddc with its ddc_tile instances, mode func, slow corner (SS), propagated clocks
+    setup WNS 0.3 ps, TNS 0.0 ps
+    flat timing of zebu_ddc with its ddc_tile instances, mode func, fast corner (FF), propagated clocks
+    setup WNS 180.2 ps, TNS 0.0 ps
+    hold WNS 4.6 ps, TNS 0.0 ps
     slice figure: 1699 of 1716 registers (99.0%) within two rows (0.54 um) of their sites
     slice figure: 2400 of 2400 registers (100.0%) within two rows (0.54 um) of their sites
     RESET X PASS
