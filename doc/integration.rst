@@ -53,8 +53,10 @@ Timing across both levels reads the top's netlist and SPEF together with the
 netlist and SPEF of each of the 16 tiles, as the project's flat timing check
 does (Verification of ZEBU-DDC, section "Checks of the layout").
 
-Both levels sign off from one clean build, and timing across both levels
-meets setup and hold at SS and FF in both modes (record R10).
+Release 1.0 signs off at both levels from one clean build (record R10).
+Release 1.1 is not signed off: its clean build is open on its power and
+clock arrival goals alone (record R14). In both, timing across both levels
+meets setup and hold at SS and FF in both modes.
 
 Pins
 ----
@@ -189,18 +191,18 @@ are timed as one clock. Both clocks have an uncertainty of 27 ps for setup and
 8 ps for hold, and the block's cells have a derate of 0.95 early and 1.05
 late. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF.
 
-The block's registers see ``clk`` on average 542 ps after the pin at SS,
-396 ps at TT and 311 ps at FF, in both modes (sign-off of release 1.0, record
-R10). The port budgets count from that mean arrival, so the parent's tree must
+The block's registers see ``clk`` on average 538 ps after the pin at SS,
+396 ps at TT and 314 ps at FF, in both modes (sign-off of release 1.1, record
+R14). The port budgets count from that mean arrival, so the parent's tree must
 take the block's ``clk`` pin as a sink with this insertion delay, so that the
 parent's registers at the block's ports are clocked with the block's mean
 arrival. The pin stands on the west edge at the spine (y = 95.3 um); the
 parent drives it with a transition no slower than a ``BUFx4_ASAP7_75t_R``
 into the pin, and ``apb_pclk`` beside it.
 
-Flat timing of the release layouts gives the late arrival at every register
-clock pin of the top and of the 16 tiles, with the 5% late derate (record
-R11), the same in ``func`` and ``shift``:
+Flat timing of release 1.1's layouts gives the late arrival at every
+register clock pin of the top and of the 16 tiles, with the 5% late derate
+(run R13-M), the same in ``func`` and ``shift``:
 
 .. list-table::
    :header-rows: 1
@@ -211,23 +213,23 @@ R11), the same in ``func`` and ``shift``:
      - TT
      - FF
    * - top, ``clk`` (12,925)
-     - 545.3 / 571.3 / 610.6
-     - 392.3 / 414.6 / 453.7
-     - 302.8 / 324.8 / 364.4
+     - 536.4 / 564.0 / 595.0
+     - 393.4 / 412.8 / 435.9
+     - 306.2 / 325.8 / 344.7
    * - tiles, ``clk`` (16 x 2,864), range of the tiles' means
-     - 545.6 to 586.8
-     - 397.7 to 425.1
-     - 313.1 to 332.0
+     - 547.9 to 572.7
+     - 400.3 to 419.5
+     - 316.4 to 332.3
    * - all, ``clk`` (58,749)
-     - 533.4 / 564.5 / 610.6
-     - 389.7 / 409.6 / 453.7
-     - 302.8 / 320.7 / 364.4
+     - 535.8 / 564.4 / 595.0
+     - 392.3 / 412.4 / 435.9
+     - 306.2 / 325.2 / 344.7
    * - top, ``apb_pclk`` (288)
-     - 114.7 / 116.1 / 117.2
-     - 81.4 / 82.7 / 84.1
-     - 63.1 / 64.5 / 66.0
+     - 116.5 / 118.2 / 119.2
+     - 82.7 / 84.3 / 85.5
+     - 64.2 / 65.8 / 67.1
 
-The skew over all ``clk`` registers is 77.1 ps at SS and 61.6 ps at FF, and
+The skew over all ``clk`` registers is 59.2 ps at SS and 38.5 ps at FF, and
 within one tile 21.9 ps and 11.7 ps. Each tile's own tree adds 202 ps at SS
 after its ``clk`` pin.
 
@@ -472,16 +474,16 @@ the 3%.
      - measured
    * - tile, from its M5 pins
      - 0.5%
-     - 0.22% (1.6 mV, record R10)
+     - 0.22% (1.6 mV, records R10 and R14)
    * - top, from its M7 pins to the tiles and its own cells
      - 2.5%
-     - 1.95% (13.6 mV, record R10)
+     - 2.07% (14.5 mV, record R14; 1.95% in record R10)
    * - parent, to the block's M7 pins
      - 0%
      -
 
-The release sign-off gave 242.9 mW for the block at TT on the testbench's
-workload (record R10). Of this, 184.4 mW is counted in the macros, the 16
+Release 1.1's sign-off gave 236.7 mW for the block at TT on the testbench's
+workload (record R14). Of this, 184.4 mW is counted in the macros, the 16
 tiles and the eight SRAMs, and the rest in the top's own cells:
 
 .. list-table::
@@ -499,28 +501,28 @@ tiles and the eight SRAMs, and the rest in the top's own cells:
      - 25.6 mW from the model's typical view (3.2 mW each) and 1.5 mW
        added to each SRAM (estimate)
    * - top, combinational cells
-     - 43.0
-     -
+     - 36.9
+     - 29.9 mW of it in the pass-through's buffers and repeaters
    * - top, sequential cells
-     - 10.8
-     -
+     - 10.9
+     - 5.8 mW of it in the pass-through's 2,400 registers
    * - top, clock network
-     - 4.7
+     - 4.5
      -
    * - total
-     - 242.9
+     - 236.7
      -
 
-The layout of commit 34abe1b, with the pass-through's repeaters planned for
-power (record R13), draws 236.7 mW on the same workload: the top's
-combinational cells take 36.9 mW, its sequential cells 10.9 mW and its clock
-network 4.5 mW, and the macros are counted as above.
+Release 1.0 drew 242.9 mW on the same workload, with 43.0 mW in the top's
+combinational cells, 10.8 mW in its sequential cells and 4.7 mW in its clock
+network (record R10). The pass-through's repeaters planned for power (record
+R13) make the difference.
 
 The power figure and the IR analysis use the same figures. Sign-off adds the
 1.5 mW per SRAM that the requirements assume for IR drop to the power of the
 model's typical view rather than putting it in its place, so each SRAM counts
 with about 4.7 mW in both, and the IR analysis reports the same total of
-0.243 W on each rail. Each tile counts with the 9.17 mW of its own run in
+0.237 W on each rail. Each tile counts with the 9.17 mW of its own run in
 both.
 
 Scan
@@ -626,4 +628,8 @@ Run records
    * - R09
      - timing ECO on the routed top
    * - R10
-     - hold buffers, the release build and its sign-off
+     - hold buffers, the release build and its sign-off (release 1.0)
+   * - R13
+     - the pass-through's repeaters, and the top's power
+   * - R14
+     - release 1.1

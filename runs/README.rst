@@ -469,3 +469,23 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - tile 2,171, top 11,449
      - r13_top_power.rst
+   * - R14-A
+     - both
+     - ``make handoff`` (19 views) and ``signoff run --release`` on the clean build of R13-M: SIGNOFF FAIL at both levels on the goals alone (and the top's ``levels``)
+     - tile +18.7, top +3.4
+     - 0
+     - tile +12.2, top +4.4
+     - 14,592
+     - 0
+     - tile 2,171, top 11,449
+     - r14_release11.rst
+   * - R14-B
+     - both
+     - ``signoff run --record`` on the same clone: SIGNOFF OPEN at both levels on the goals alone, ``runs/signoff.csv`` unchanged
+     - tile +18.7, top +3.4
+     - 0
+     - tile +12.2, top +4.4
+     - 14,592
+     - 0
+     - tile 2,171, top 11,449
+     - r14_release11.rst
