@@ -11,8 +11,10 @@ requirements and D11 to D16 from the second. D17 comes from the first
 placement of the top, D18 to D24 from the review of the changed floorplan
 (SRAM rows at different x, record R07), D25 to D29 from the sign-off runs
 of the routed top (records R06 to R09), D30 from the floorplan as built
-against the requirements, and D31 to D37 from the review of the designed
-clock trunk of record R12 against the requirements.
+against the requirements, D31 to D37 from the review of the designed
+clock trunk of record R12 against the requirements, and D38 to D42 from the
+review of ``clk`` moved to the north edge (trial R14-C of record R14) and
+from that trial.
 
 .. list-table::
    :header-rows: 1
@@ -336,3 +338,51 @@ clock trunk of record R12 against the requirements.
      - low
      - Withdrawn with the trunk (D36).
      - none: the trunk did not reach routing
+   * - D38
+     - With ``clk`` on the north edge the tree stage's mean arrival of 497 ps
+       predicts 439 to 449 ps at SS after routing, within the 450 ps goal by
+       1 to 11 ps, less than one buffer stage (51 to 96 ps) or the late
+       derate on the tree (about 22 ps).
+     - medium
+     - The move is to be kept only after a routed run measures the mean
+       well inside the goal. Not kept (D42).
+     - trial R14-C, record R14 (stopped at global route, no routed figure)
+   * - D39
+     - The root net drops 95 um through the 10 um channel between SRAMs c1
+       and c2 unbuffered: about 110 ps of slew at the spine buffer's input
+       with the tree stage's wire estimate and about 56 ps on M5, against
+       the tree's 45 ps aim, and the tree stage's hold repair was sized on
+       it.
+     - medium
+     - A buffer halfway down the channel, or the root net on M7 with a wider
+       rule. Not built, since the move was not kept (D42).
+     - none: trial R14-C did not reach routing
+   * - D40
+     - The west-edge port registers become the sinks farthest from the pin.
+       At FF they would arrive about 9 ps after the mean, so each read
+       return bit (minimum input delay 0) needs about 32 ps of data delay
+       before the flop's hold time, and more at the edge of the port skew
+       window.
+     - low
+     - None needed beyond the hold repair of every build; the same class
+       exists with the pin at the spine (record R11).
+     - the top's hold buffer count of every ``make signoff``
+   * - D41
+     - ``clk`` and ``apb_pclk`` would enter 393 um apart on two edges, while
+       ``shift`` needs them in phase at the pins and the integration notes
+       give no tolerance. By the lockup latches the parent would have about
+       4 ns either way at the 10 ns shift period.
+     - low
+     - The integration notes would state the tolerance with the pin move.
+       Not needed while ``clk`` stays beside ``apb_pclk``.
+     - none: the move was not kept
+   * - D42
+     - With 1,079 fewer hold buffers from the tree stage, the global route's
+       design repair found room for its cells and buffered 19,451 long wires
+       (56,084 buffers in 48,657 nets); setup fell to -1,594.8 ps and the
+       hold repair stopped at its limit after 23,435 buffers. In release
+       1.1's build the same repair found no room and was taken back.
+     - high
+     - The pin move is not kept. A change that frees room at the tree stage
+       needs the global route's design repair bounded first (record R14).
+     - trial R14-C, record R14

@@ -348,9 +348,14 @@ ps at SS at best (six stages of about 40 ps of cell delay and 20 to 30 ps of
 wire each, record R12), which puts the top's registers at about 550 ps at SS,
 against the stock tree's 542 ps. A mean arrival of 450 ps at SS needs the taps
 at about 240 ps, which this pin position does not allow at these stage delays.
-A pin in the middle of the north edge (x = 298 um) would bring the farthest
-tap to about 356 um and the mean to about 440 ps; it moves a port that the
-parent places, so it is left open.
+With the pin in the middle of the north edge (x = 298.1 um, over the
+channel between SRAMs c1 and c2) the stock tree reached the tile pins at 267
+to 287 ps and the top's registers at a mean of 497 ps at the tree stage,
+against 596 ps by the same measure for the pin at the spine, which predicts
+about 439 to 449 ps after routing (trial R14-C). The shorter tree and its
+1,079 fewer hold buffers then gave the global route's design repair room to
+buffer every long wire, and the run failed there (record R14, review rows D38
+to D42), so the pin stays at the spine.
 
 The top's tree is built by the tree builder over the whole clock with a skew
 bound of 40 ps and balanced against the tiles' insertion delay from their

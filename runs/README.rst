@@ -489,3 +489,13 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - tile 2,171, top 11,449
      - r14_release11.rst
+   * - R14-C
+     - top
+     - global route; ``clk`` on the north edge: tree stage 253 to 489 ps, mean 497 ps (596 ps for release 1.1 by the same measure), 3,100 hold buffers; the global route's design repair put 56,084 buffers on long wires and the hold repair 23,435, stopped
+     - -535.8 (global-route estimate)
+     - -212,557.7
+     - 
+     - 100,320
+     - 
+     - 
+     - r14_release11.rst

@@ -116,6 +116,64 @@ Even all the hold buffers on the raw-write outputs, which only the global
 route's repair adds, come to 0.23 mW. No group outside the bus holds the
 1.1 mW.
 
+The clock pin on the north edge (trial R14-C)
+---------------------------------------------
+
+The specification's clock section estimated that ``clk`` entering in the
+middle of the north edge would bring the mean arrival to about 440 ps at SS.
+Trial R14-C moved the pin there, to x = 298.1 um over the 10 um channel
+between coefficient SRAMs c1 and c2, and built release 1.1's top from the
+floorplan with the same tree settings (``make top-final THREADS=8`` in the
+working tree, stopped at global routing). The tree stage, read with
+placement parasitics at SS and the late derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the tree stage
+     - release 1.1
+     - R14-C
+   * - tree latency
+     - 351 to 589 ps
+     - 253 to 489 ps
+   * - tile clock pins
+     - 370 to 398 ps
+     - 267 to 287 ps
+   * - mean arrival over the top's registers
+     - 596 ps (538 ps at sign-off)
+     - 497 ps
+   * - clock buffers, clock wire
+     - 857, 38.5 mm
+     - 894, 42.6 mm
+   * - hold buffers of the tree stage's repair
+     - 4,179
+     - 3,100
+   * - global route before repair, overflow
+     - 14,592 tracks
+     - 1,886 tracks
+
+Five buffer levels lead from the pin to a tile pin: the root net drops 95 um
+through the channel unbuffered (96 ps at the spine), then 154, 229 and 280 ps
+towards tile n0. Scaled as release 1.1's figure fell from the tree stage to
+sign-off, the mean would come to 439 to 449 ps, within the goal by 1 to
+11 ps.
+
+The global route's repair then spoiled the run. Its design repair found
+19,451 wires over its length limit and put 56,084 buffers in 48,657 nets,
+after which 11,205 endpoints missed setup, and its hold repair stopped at its
+buffer limit after 23,435 hold buffers (the log's lines are in
+``tools/logs/r14c_global_route.txt``). Setup stood at -1,594.8 ps before the timing repair and -535.8 ps after it,
+and the overflow rose to 100,320 tracks, so the run was stopped before
+detailed routing. In release 1.1's build the same design repair found no
+room in the rows for its cells and was taken back whole, which left the global
+route at 14,592 tracks. With 1,079 fewer hold buffers from the tree stage
+the repair found room, as it did with the delay cells of runs R13-E and
+R13-F2 (record R13). The top therefore closes only while the global route's
+design repair cannot place its long-wire buffers, and every change that frees
+room at the tree stage (fewer hold buffers, a shorter tree) sets it off. A
+next attempt at the clock arrival or the top's hold count must first bound
+that repair. The pin move was not kept, and its review rows are D38 to D42.
+
 Attempts at each target
 -----------------------
 
@@ -142,8 +200,10 @@ Attempts at each target
      - 0.538 ns
      - designed trunk (trials t1 to t24, R12-A); stock tree with gate
        copies, cloned gates or useful skew (trials t6, t8, t14); hold
-       repaired at its causes (R12-D), all in R12
-     - 0.511 ns, run R12-D (timing missed)
+       repaired at its causes (R12-D), all in R12; ``clk`` on the north
+       edge (R14-C)
+     - 0.511 ns, run R12-D (timing missed); 0.497 ns at the tree stage,
+       trial R14-C (stopped at global route)
    * - tile hold buffers, at most 764
      - 1,528
      - derived margin with delay cells (R11-C); clock gate copies (R11-E,
@@ -153,7 +213,8 @@ Attempts at each target
      - 5,830
      - hold repaired at its causes (R12-B, R12-D); delay cells alone at the
        tree stage (R13-E, R13-F2); stage 1 clocked from a higher tree level
-       (R13-G), in R12 and R13
+       (R13-G), in R12 and R13; a shorter tree from ``clk`` on the north
+       edge (R14-C, 3,100 at the tree stage)
      - 4,319, run R12-D (timing missed)
 
 Before and after
@@ -209,6 +270,8 @@ Before and after
      - 65.0 minutes, exit 1 on the hold buffer counts
 
 What stays open: the five targets above, each in ``signoff/pending``; the
-global route's overflow, which sign-off does not judge; and every figure
+global route's design repair, which sets the top off whenever it finds room
+(trial R14-C); the global route's overflow, which sign-off does not judge;
+and every figure
 that rests on the SRAM's typical-only abstract model. Release 1.0 (commit
 df6a8e6) stays the signed-off design.
