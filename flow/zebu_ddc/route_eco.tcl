@@ -58,7 +58,7 @@ proc summary {label} {
 # The slew goal judges the slew at one pin rather than the worst slew slack.
 proc try_swap {inst vt {goal timing} {pin ""}} {
   set master [[$inst getMaster] getName]
-  if {![regexp {_[RL]$} $master] || [string index $master end] eq $vt} {
+  if {![regexp {_[RL]$} $master] || [string index $master end] eq $vt || [$inst isDoNotTouch]} {
     return 0
   }
   set cost_before [cost]
