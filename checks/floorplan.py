@@ -803,9 +803,7 @@ def side_rule(level, name):
         return 'south'
     if base == 'pass_out':
         return 'east'
-    if base == 'clk':
-        return 'north'
-    if base == 'pass_in' or base == 'rst_n' or base.startswith(('mem_', 'meta_', 'apb_', 'scan_')):
+    if base == 'pass_in' or base in ('clk', 'rst_n') or base.startswith(('mem_', 'meta_', 'apb_', 'scan_')):
         return 'west'
     return None
 

@@ -12,9 +12,9 @@ placement of the top, D18 to D24 from the review of the changed floorplan
 (SRAM rows at different x, record R07), D25 to D29 from the sign-off runs
 of the routed top (records R06 to R09), D30 from the floorplan as built
 against the requirements, D31 to D37 from the review of the designed
-clock trunk of record R12 against the requirements, and D38 to D42 from the
+clock trunk of record R12 against the requirements, and D38 to D43 from the
 review of ``clk`` moved to the north edge (trial R14-C of record R14) and
-from that trial.
+from trials R14-C and R14-D.
 
 .. list-table::
    :header-rows: 1
@@ -386,3 +386,14 @@ from that trial.
      - The pin move is not kept. A change that frees room at the tree stage
        needs the global route's design repair bounded first (record R14).
      - trial R14-C, record R14
+   * - D43
+     - With the global route's design repair left out, the top with ``clk``
+       on the north edge routed without violations, but missed setup by
+       129.1 ps after its ECO steps: ``u_tile_s0``'s range outputs reach
+       ``u_reduce.stage1`` through ten repeaters along the spine, and the
+       pass-through's hops, planned at 115 um, were routed at up to 261 um.
+     - high
+     - None in release 1.1: the pin move needs its placement closed again.
+       The ECO step's swaps now leave ``dont_touch`` cells alone, since the
+       run first stopped on a pass-through repeater.
+     - trial R14-D, record R14

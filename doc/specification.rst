@@ -354,8 +354,10 @@ to 287 ps and the top's registers at a mean of 497 ps at the tree stage,
 against 596 ps by the same measure for the pin at the spine, which predicts
 about 439 to 449 ps after routing (trial R14-C). The shorter tree and its
 1,079 fewer hold buffers then gave the global route's design repair room to
-buffer every long wire, and the run failed there (record R14, review rows D38
-to D42), so the pin stays at the spine.
+buffer every long wire, and the run failed there. Without that repair the
+routed top missed setup by 129 ps after its ECO steps, on the tiles' ranges
+into the reduction chain (trial R14-D). Both are in record R14 and review
+rows D38 to D43, and the pin stays at the spine.
 
 The top's tree is built by the tree builder over the whole clock with a skew
 bound of 40 ps and balanced against the tiles' insertion delay from their

@@ -499,3 +499,13 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 
      - 
      - r14_release11.rst
+   * - R14-D
+     - top
+     - ECO steps; ``clk`` on the north edge and the global route's timing repair alone (commit b28ed2e): tree stage as R14-C, no router violation, setup missed on tile s0's range into the reduction chain, pass-through hops routed at up to 261 um; not kept
+     - -129.1 (ECO timing)
+     - -1,918.2
+     - -3.9 (ECO timing)
+     - 1,886 before repair
+     - 0
+     - 
+     - r14_release11.rst

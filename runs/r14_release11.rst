@@ -174,6 +174,37 @@ room at the tree stage (fewer hold buffers, a shorter tree) sets it off. A
 next attempt at the clock arrival or the top's hold count must first bound
 that repair. The pin move was not kept, and its review rows are D38 to D42.
 
+The global route's timing repair alone (trial R14-D)
+----------------------------------------------------
+
+Trial R14-D (commit b28ed2e) kept the pin of R14-C and left the stock design
+repair out of the global route stage: the stage's own timing repair ran
+instead from a hook after the global route, with the same settings, followed
+by an incremental global route and detailed placement. The tree stage was
+R14-C's again, figure for figure. Before repair the global route kept 1,886
+tracks of overflow, against 14,592 in release 1.1, but its timing repair
+left setup at -154.5 ps on 663 endpoints and added 3,748 hold buffers. After
+detailed routing (no router violation) and the ECO steps::
+
+    eco: late registers' inputs setup   -156.5 ps (tns   -6918.6)  hold    -10.3 ps (tns    -323.7)  slew slack  -112.4 ps
+    eco: slew                   setup   -129.1 ps (tns   -1918.2)  hold     -3.9 ps (tns     -15.5)  slew slack  -112.4 ps
+
+The worst paths run from the range outputs of ``u_tile_s0`` at the west end
+to ``u_reduce.stage1``, through ten ``BUFx12f`` repeaters along the spine
+(tile pin at 278.6 ps, data at 1,434.2 ps, stage 1's clock at 1,308.5 ps
+behind its clock gate), and the pass-through's repeater hops, planned at 115
+um, were routed at up to 261 um, which gives the slew slack of -112.4 ps. A
+shorter tree and a bounded global route repair are thus not enough on their
+own: the placement that goes with them must be closed again, which this
+release does not do. The same hook on release 1.1's tree stage (a control at
+seven threads) left setup at -35.3 ps as release 1.1 did, but added 2,656
+hold buffers against 1,649, so it gains nothing there either.
+
+The first ECO run of R14-D stopped with an error when a threshold-voltage
+swap reached a pass-through repeater, which is ``dont_touch``. The swap step
+now leaves such cells alone. Release 1.1's ECO step never reached one, since
+it ran to its end, so the change does not alter its result.
+
 Attempts at each target
 -----------------------
 
@@ -201,9 +232,9 @@ Attempts at each target
      - designed trunk (trials t1 to t24, R12-A); stock tree with gate
        copies, cloned gates or useful skew (trials t6, t8, t14); hold
        repaired at its causes (R12-D), all in R12; ``clk`` on the north
-       edge (R14-C)
+       edge (R14-C, R14-D)
      - 0.511 ns, run R12-D (timing missed); 0.497 ns at the tree stage,
-       trial R14-C (stopped at global route)
+       trials R14-C and R14-D (setup missed)
    * - tile hold buffers, at most 764
      - 1,528
      - derived margin with delay cells (R11-C); clock gate copies (R11-E,
@@ -271,7 +302,8 @@ Before and after
 
 What stays open: the five targets above, each in ``signoff/pending``; the
 global route's design repair, which sets the top off whenever it finds room
-(trial R14-C); the global route's overflow, which sign-off does not judge;
+(trials R14-C and R14-D); the global route's overflow, which sign-off does
+not judge;
 and every figure
 that rests on the SRAM's typical-only abstract model. Release 1.0 (commit
 df6a8e6) stays the signed-off design.

@@ -48,11 +48,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/zebu_ddc/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Timing repair on the global routes, since the placement's estimate of the
-# long buses along the spine and across the tile rows is far from their routes.
-# The stock step's design repair is left out (see the hook).
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = flow/zebu_ddc/grt_repair.tcl
+# repair on the global routes: the placement's estimate of the long buses along
+# the spine and across the tile rows is far from their routes
+export SKIP_INCREMENTAL_REPAIR = 0
 
 export POST_DETAIL_ROUTE_TCL = flow/zebu_ddc/route_keep.tcl
 

@@ -48,14 +48,9 @@ edge_row [bus_bits pass_in 600 1199] M6 west 0 $spine_uy $core_uy
 edge_row [bus_bits pass_out 0 599] M6 east $die_ux $core_ly $spine_ly
 edge_row [bus_bits pass_out 600 1199] M6 east $die_ux $spine_uy $core_uy
 
-# The clock enters on the north edge over the gap between the two middle
-# coefficient SRAMs, which lies at the middle of the tile columns, so that the
-# tree's farthest sinks are about 300 um from it instead of 560 um.
-set clock_x [expr {([lindex $north_sram_columns 1] + $sram_width + [lindex $north_sram_columns 2]) / 2.0}]
-edge_pin clk M5 $clock_x $die_uy
-
-# memory ports below the spine's middle and the other control ports above, on M4
+# the clock at the spine, memory ports below it and the other control ports above, on M4
 set spine_middle [expr {($spine_ly + $spine_uy) / 2.0}]
+edge_pin clk M4 0 $spine_middle
 set memory_pins [concat [bus_bits mem_rsp_data 0 511] mem_rsp_valid mem_rsp_ready \
   mem_req_valid mem_req_ready [bus_bits mem_req_addr 0 39]]
 set control_pins [concat rst_n meta_valid meta_ready [bus_bits meta_addr 0 39] [bus_bits meta_data 0 63] \

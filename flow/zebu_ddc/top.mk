@@ -26,8 +26,7 @@ TOP_SCRIPTS = flow/zebu_ddc/channels.tcl flow/zebu_ddc/geometry.tcl flow/zebu_dd
   flow/zebu_ddc/macros.tcl flow/zebu_ddc/pdn.tcl flow/zebu_ddc/columns.tcl flow/zebu_ddc/parasitics.tcl \
   flow/zebu_ddc/post_cts.tcl flow/zebu_ddc/fastroute.tcl flow/zebu_ddc/scan_swap.tcl \
   flow/zebu_ddc/scan_stitch.tcl flow/zebu_ddc/ready_gates.tcl flow/zebu_ddc/post_global_place.tcl \
-  flow/zebu_ddc/place_repair.tcl flow/zebu_ddc/pass_repeaters.tcl flow/zebu_ddc/grt_repair.tcl \
-  flow/zebu_ddc/route_keep.tcl
+  flow/zebu_ddc/place_repair.tcl flow/zebu_ddc/pass_repeaters.tcl flow/zebu_ddc/route_keep.tcl
 
 .PHONY: top-synth top-floorplan top-place top-grt top-route top-final top-final-picture top-pictures top-cuts top-floorplan-check
 
