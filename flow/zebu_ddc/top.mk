@@ -19,7 +19,7 @@ TILE_DEF ?= build/ddc_tile/results/asap7/ddc_tile/base/6_final.def
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) NUM_CORES=$(THREADS) \
-  TILE_VIEWS=$(TILE_VIEWS) $(FLOW_TOOLS) \
+  TILE_VIEWS=$(TILE_VIEWS) $(FLOW_TOOLS) $(TOP_TOOL_HOOKS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 TOP_SCRIPTS = flow/zebu_ddc/channels.tcl flow/zebu_ddc/geometry.tcl flow/zebu_ddc/pins.tcl \
@@ -93,7 +93,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG)
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) place
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_TOOL_HOOK_FILES)
 	$(TOP_FLOW) clean_cts clean_route
 	$(TOP_FLOW) grt
 
