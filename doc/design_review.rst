@@ -346,7 +346,9 @@ from trials R14-C and R14-D.
      - medium
      - The move is to be kept only after a routed run measures the mean
        well inside the goal. Not kept (D42).
-     - trial R14-C, record R14 (stopped at global route, no routed figure)
+     - trials R14-C and R14-D, record R14: R14-D's routed layout read
+       452.2 ps in the ECO step's timing, about 464 ps at sign-off by
+       release 1.1's offset, so the fault stands
    * - D39
      - The root net drops 95 um through the 10 um channel between SRAMs c1
        and c2 unbuffered: about 110 ps of slew at the spine buffer's input
@@ -383,9 +385,11 @@ from trials R14-C and R14-D.
        hold repair stopped at its limit after 23,435 buffers. In release
        1.1's build the same repair found no room and was taken back.
      - high
-     - The pin move is not kept. A change that frees room at the tree stage
-       needs the global route's design repair bounded first (record R14).
-     - trial R14-C, record R14
+     - The pin move is not kept. The long-wire buffers were the layout
+       tool's cures against crosstalk, which sign-off does not judge; they
+       are turned off before the top's global route since commit e42c9aa,
+       so that the repair there mends slew, capacitance and fanout only.
+     - trial R14-C, record R14; runs R15-B, R15-D and R15-F, record R15
    * - D43
      - With the global route's design repair left out, the top with ``clk``
        on the north edge routed without violations, but missed setup by

@@ -351,13 +351,16 @@ at about 240 ps, which this pin position does not allow at these stage delays.
 With the pin in the middle of the north edge (x = 298.1 um, over the
 channel between SRAMs c1 and c2) the stock tree reached the tile pins at 267
 to 287 ps and the top's registers at a mean of 497 ps at the tree stage,
-against 596 ps by the same measure for the pin at the spine, which predicts
-about 439 to 449 ps after routing (trial R14-C). The shorter tree and its
-1,079 fewer hold buffers then gave the global route's design repair room to
-buffer every long wire, and the run failed there. Without that repair the
-routed top missed setup by 129 ps after its ECO steps, on the tiles' ranges
-into the reduction chain (trial R14-D). Both are in record R14 and review
-rows D38 to D43, and the pin stays at the spine.
+against 596 ps by the same measure for the pin at the spine (trial R14-C).
+The shorter tree and its 1,079 fewer hold buffers then gave the global
+route's design repair room to buffer every long wire, and the run failed
+there. Without that repair the routed top missed setup by 129 ps after its
+ECO steps, on the tiles' ranges into the reduction chain, and its mean
+arrival read 452.2 ps in the ECO step's timing, about 464 ps at sign-off by
+release 1.1's offset (trial R14-D). The pin move alone thus misses 450 ps
+too, and the goal also needs a shorter way from the tile pins to the tiles'
+registers. Both trials are in record R14 and review rows D38 to D43, and the
+pin stays at the spine.
 
 The top's tree is built by the tree builder over the whole clock with a skew
 bound of 40 ps and balanced against the tiles' insertion delay from their
@@ -402,6 +405,13 @@ stage's repair halve its count, but the global route's repair, which bars
 them again, then buffers the whole top anew; and feeding stage 1's leaf
 buffers from their parent's input spreads stage 1 over 49 ps without saving
 buffers (record R13). Both levels keep release 1.0's repair.
+
+The design repair on the top's global routes mends slew, capacitance and
+fanout only. The layout tool's cures of nets that switching neighbours could
+disturb are turned off before the global route, since sign-off does not judge
+crosstalk and over the tiles they buffer every long wire of the buses
+(record R15). Until then that repair was only ever taken back for lack of
+room in the rows, so the top closed only while its rows were full.
 
 Scan
 ----

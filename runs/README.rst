@@ -509,3 +509,73 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - 
      - r14_release11.rst
+   * - R15-A
+     - tile
+     - sign-off; the layout tool's placement settings for power (clock strips and six more): 9.069 mW at TT against 9.174, the views moved by up to 27 ps; not kept
+     - +43.5
+     - 0
+     - +6.3
+     - 
+     - 0
+     - 2,158
+     - r15_crosstalk_power.rst
+   * - R15-B
+     - top (tile of R15-A)
+     - global route; release 1.1's top flow: the crosstalk cures buffered 17,931 long wires (51,363 buffers) and the hold repair added 15,429; stopped
+     - 
+     - 
+     - 
+     - 2,514 before repair
+     - 
+     - 
+     - r15_crosstalk_power.rst
+   * - R15-C
+     - top (tile of R15-A)
+     - ECO steps; crosstalk cures off on the global routes: 8,584 hold buffers, setup missed on tile s0's range into the reduction chain; not kept
+     - -34.6 (ECO timing)
+     - -151.9
+     - +0.5 (ECO timing)
+     - 2,514 before repair
+     - 
+     - 
+     - r15_crosstalk_power.rst
+   * - R15-D
+     - top (release tile)
+     - sign-off of the routed top, all checks passed but its GDS, whose copied layer file lost the cells' LEFs, and ``record``; crosstalk cures off on the global routes (4 buffers there, 1,056 hold buffers against 1,649): 5,235 hold buffers, 236.00 mW
+     - +5.5
+     - 0
+     - +6.5
+     - 14,592
+     - 
+     - 
+     - r15_crosstalk_power.rst
+   * - R15-E
+     - top (release tile)
+     - ECO steps; as R15-D, with registers drawn together by clock from global placement on: tree 320 to 553 ps, 11,002 hold buffers; not kept
+     - -24.0 (ECO timing)
+     - -33.3
+     - -1.2 (ECO timing)
+     - 7,546 before repair
+     - 
+     - 
+     - r15_crosstalk_power.rst
+   * - R15-F
+     - both, clean clone of e42c9aa
+     - clean ``make signoff THREADS=8`` (42.6 minutes): tile SIGNOFF OPEN on its goal, top SIGNOFF FAIL on ``record`` alone (cell area 5.6% under the recorded figure) and open on the goals; every own check passes but the two hold buffer counts (top 5,235)
+     - tile +18.7, top +5.5
+     - 0
+     - tile +12.2, top +6.5
+     - 14,592
+     - 0
+     - tile 2,171, top 10,806
+     - r15_crosstalk_power.rst
+   * - R15-G
+     - top, the same clone
+     - ``signoff run --record`` on R15-F's build: SIGNOFF OPEN on the goals and ``levels`` alone, the top's rows of ``runs/signoff.csv`` rewritten
+     - top +5.5
+     - 0
+     - top +6.5
+     - 14,592
+     - 0
+     - top 10,806
+     - r15_crosstalk_power.rst

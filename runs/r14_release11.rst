@@ -200,6 +200,21 @@ release does not do. The same hook on release 1.1's tree stage (a control at
 seven threads) left setup at -35.3 ps as release 1.1 did, but added 2,656
 hold buffers against 1,649, so it gains nothing there either.
 
+R14-D's routed layout is also the only routed figure of the moved pin's mean
+arrival. The ECO step's own timing read it at 452.2 ps at SS, where release
+1.1's ECO step read 526.2 ps against 538.0 ps at its sign-off. By that
+offset the moved pin would sign off at about 464 ps, 14 ps over the goal, so
+the estimate of 439 to 449 ps above from the tree stage was too low, as
+review row D38 feared. The ECO log's lines::
+
+    eco: slow mean arrival 452.2 ps, registers from -27.5 to +67.5 ps of it, pass-through stages up to +66.4 ps
+    eco: slow mean arrival 526.2 ps, registers from -25.3 to +30.4 ps of it, pass-through stages up to +3.9 ps   (release 1.1)
+
+The pin move alone therefore does not reach the goal. It would need a
+shorter way from the tile pins to the tiles' registers as well (the tile's
+tree has five buffer levels and a clock gate, 211 to 221 ps at its tree
+stage) or a faster trunk than the tree builder's.
+
 The first ECO run of R14-D stopped with an error when a threshold-voltage
 swap reached a pass-through repeater, which is ``dont_touch``. The swap step
 now leaves such cells alone. Release 1.1's ECO step never reached one, since
