@@ -70,8 +70,13 @@ Allowing the delay cells in the tree stage's hold repair on top of this (run
 d1), which stopped trials R13-E and R13-F2 through the global route's design
 repair, no longer set that repair off: it added seven buffers. But the tree
 stage's 3,101 hold cells (against 4,179) were followed by 4,134 more from the
-global route's hold repair, on 747 endpoints, and the run was stopped. A
-tree aimed at 55 ps of slew at SS instead of 45 ps (run f1), for the clock
+global route's hold repair, on 747 endpoints, and the run was stopped. With
+the delay cells also free in the global route's hold repair (run d2), that
+repair added 6,736 on 766 endpoints, and the routed top, whose ECO steps
+closed timing at -0.0 ps of setup and +0.9 ps of hold, held 9,837 hold
+buffers (1,891 at ports, against 2,620, but 2,129 between the top's own
+registers and 4,290 at clock gates' test enables and the raw-write data
+outputs). A tree aimed at 55 ps of slew at SS instead of 45 ps (run f1), for the clock
 network's power, took the tree's wire from 38.5 to 36.5 mm but the tree
 stage's hold buffers from 4,179 to 6,885, and was stopped too.
 
@@ -251,6 +256,13 @@ does not carry the slow delays.
 
 What was not run
 ----------------
+
+Why the global route's hold repair adds from 1,056 to 6,736 buffers after a
+tree stage whose own repair met hold was not settled. One cause seen from
+reading the constraints is that every port budget counts from a single
+reference register, chosen at the tree stage as the one nearest the mean
+arrival, so that any move of that register's latency on the global routes
+shifts the hold check of all 1,746 port inputs at once; no run isolated it.
 
 Neither R15-A's tile nor R15-C's top went through the flat timing check,
 and the top runs other than R15-D went through no sign-off. The hold margin
