@@ -47,6 +47,7 @@ export TOP_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/zebu_ddc/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/zebu_ddc/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 5 -allow_congestion -verbose
 # repair on the global routes: the placement's estimate of the long buses along
 # the spine and across the tile rows is far from their routes

@@ -93,7 +93,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG)
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) place
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_TOOL_HOOK_FILES)
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) flow/zebu_ddc/global_route.tcl $(TOP_TOOL_HOOK_FILES)
 	$(TOP_FLOW) clean_cts clean_route
 	$(TOP_FLOW) grt
 
