@@ -411,7 +411,12 @@ fanout only. The layout tool's cures of nets that switching neighbours could
 disturb are turned off before the global route, since sign-off does not judge
 crosstalk and over the tiles they buffer every long wire of the buses
 (record R15). Until then that repair was only ever taken back for lack of
-room in the rows, so the top closed only while its rows were full.
+room in the rows, so the top closed only while its rows were full. The
+global route's repair mends no hold either: its estimate of the clock nets
+puts the mean arrival 100 ps later at SS than placement and extraction do,
+and it padded paths that meet hold once routed. Hold is kept by the tree
+stage's repair and by the ECO steps after routing, which leaves the top with
+the tree stage's 4,179 hold buffers (record R15).
 
 Scan
 ----

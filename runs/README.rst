@@ -579,3 +579,33 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - top 10,806
      - r15_crosstalk_power.rst
+   * - h1
+     - top (release tile)
+     - ECO steps on R15-F's tree stage without hold repair on the global routes: the ECO swaps mend the routed layout's hold, no hold buffer added, 4,179 hold buffers in all
+     - +5.1 (ECO timing)
+     - 0
+     - +0.1 (ECO timing, past 7 ps)
+     - 14,592
+     - 
+     - 
+     - r15_crosstalk_power.rst
+   * - h4
+     - top (tile of R15-A)
+     - ECO steps; as h1 on R15-A's tile: routed hold -79.0 ps, after the ECO steps setup -27.8 ps and hold -48.4 ps; not kept
+     - -27.8 (ECO timing)
+     - -117.2
+     - -48.4 (ECO timing)
+     - 
+     - 
+     - 
+     - r15_crosstalk_power.rst
+   * - R15-J
+     - both, clean clone of 948e668
+     - clean ``make signoff THREADS=8`` (56.3 minutes, beside other runs): SIGNOFF OPEN at both levels on the goals alone, ``record`` passed; top 235.87 mW, 4,179 hold buffers; every own check passes but the two hold buffer counts
+     - tile +18.7, top +9.8
+     - 0
+     - tile +12.2, top +4.8
+     - 14,592
+     - 0
+     - tile 2,171, top 10,720
+     - r15_crosstalk_power.rst

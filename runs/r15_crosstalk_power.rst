@@ -1,11 +1,12 @@
-R15: crosstalk repair on the global routes, and the tile placed for power
-=========================================================================
+R15: repair on the global routes, and the tile placed for power
+===============================================================
 
 The layout tool has settings of its own beyond OpenROAD's variables, and
 none had been tried. This record covers two of them: its repair of nets that
 switching neighbours could disturb, which lies behind the global route's
 long-wire repair that stopped trials R13-E, R13-F2 and R14-C, and its
-placement settings for power at the tile. The trials were made in separate
+placement settings for power at the tile. It also covers the hold repair on
+the global routes, whose clock estimate was found 100 ps late. The trials were made in separate
 clones of commit cb1591a (run f1 of commit e42c9aa) with build folders of
 their own. A tile run took
 under two minutes at four threads, and a top from synthesis to its ECO steps
@@ -80,8 +81,8 @@ outputs). A tree aimed at 55 ps of slew at SS instead of 45 ps (run f1), for the
 network's power, took the tree's wire from 38.5 to 36.5 mm but the tree
 stage's hold buffers from 4,179 to 6,885, and was stopped too.
 
-Clean build
------------
+Clean build of commit e42c9aa
+-----------------------------
 
 Commit e42c9aa makes the setting a hook of the top's global route
 (``tools/top_global_route.tcl``), kept in the database for the later stages,
@@ -104,8 +105,122 @@ at SS, hold +5.4 ps at FF), the bit-slice figures (tile 99.0%, top 100%),
 the four-state reset run and the floorplan checks. A whole ``--record`` run
 on the same build (run R15-G, 31.4 minutes) then gave ``SIGNOFF OPEN`` at the
 top, open on the goals and on ``levels`` (the tile's goal) alone, and
-rewrote the top's rows of ``runs/signoff.csv``. Its report's lines are in
-``runs/signoff_zebu_ddc_r15.txt``. The top's power goal is now 0.4 mW short.
+rewrote the top's rows of ``runs/signoff.csv``. The top's power goal was
+then 0.4 mW short.
+
+Hold on the global routes
+-------------------------
+
+The global route's hold repair added 1,056 buffers in R15-F, and 548 to
+6,736 in earlier runs, to a tree stage whose own repair had met hold. The
+cause is the global route's estimate of the clock nets. Over the top's
+registers of R15-F the mean clock arrival reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - tree stage (placement estimate)
+     - global routes (their estimate)
+     - sign-off (extraction)
+   * - SS
+     - 556.3 ps
+     - 657.5 ps
+     - 538.4 ps
+   * - FF
+     - 321.1 ps
+     - 385.5 ps
+     - 313.8 ps
+
+The global routes' estimate is 100 ps later at SS than both the placement
+estimate and extraction, and it moves the registers' arrivals against each
+other by tens of picoseconds. The reference register of the port budgets,
+0.3 ps from the mean at the tree stage, lies 18.2 ps after it at SS and
+12.2 ps at FF there, which alone tightens the hold check of every output
+port by 12 ps. The hold repair on the global routes therefore pads paths
+that meet hold once the layout is routed.
+
+Run h1 left hold out of the repair on the global routes (a hold margin of
+-1,000 ps for that stage alone) and run h2 repaired only misses beyond
+-30 ps, both on R15-F's tree stage::
+
+    h1  eco: routed                 setup    -24.7 ps (tns     -98.9)  hold    -13.0 ps (tns     -43.6)  slew slack    36.0 ps
+    h1  hold buffers: after      setup     5.1 ps (tns      0.0)  hold     0.1 ps (tns      0.0), hold with the margin
+    h2  eco: routed                 setup    -38.8 ps (tns    -441.6)  hold    -10.0 ps (tns     -15.1)  slew slack    25.1 ps
+    h2  hold buffers: after      setup     1.0 ps (tns      0.0)  hold     0.1 ps (tns      0.0), hold with the margin
+
+In both, the ECO steps' threshold-voltage swaps mended the routed layout's
+hold misses, and the ECO hold step added no buffer. h2's repair added 62
+hold buffers; h1 kept the tree stage's 4,179 alone, against 5,235 in R15-F.
+The 1,056 buffers that h1 saves draw only 0.13 mW, by the sign-off power
+runs' cell tables.
+
+The tree stage's repair does not cover every layout, though. Built on R15-A's
+tile, which moves the top's synthesis, placement and tree (run h4), the
+routed top kept -79.0 ps of hold before its ECO steps and -48.4 ps after
+them, with setup at -27.8 ps. Commit 948e668 leaves hold out of the global
+route's repair entirely, as h1 did; h2's margin of -30 ps, which still
+mends misses of that size there, is the safer setting for the next change
+to the tile, and was not built clean.
+
+The stock flow's power recovery on the global routes (run h3, half of the
+paths with slack) stopped with an error before it changed a cell, since its
+power report names no corner and the session holds two.
+
+Clean build of commit 948e668
+-----------------------------
+
+A clean clone of commit 948e668 ran ``make signoff THREADS=8`` in 56.3
+minutes, beside other runs (run R15-J). Its top is h1's layout, and its
+sign-off passed every check but the goals, the ``record`` check included
+(report lines in ``runs/signoff_zebu_ddc_r15.txt``)::
+
+    fail power_mw: 235.87 (at most 235.6)
+    fail clock_arrival_clk_func_SS_ns: 0.53935 (at most 0.45)
+    SIGNOFF OPEN zebu_ddc (not signed off): 28 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R13-M (release 1.1)
+     - R15-F (commit e42c9aa)
+     - R15-J (commit 948e668)
+   * - top power at TT
+     - 236.72 mW
+     - 236.00 mW
+     - 235.87 mW
+   * - setup at SS, hold at FF
+     - +3.4 ps, +4.4 ps
+     - +5.5 ps, +6.5 ps
+     - +9.8 ps, +4.8 ps
+   * - flat timing, setup at SS, hold at FF
+     - +0.3 ps, +4.6 ps
+     - +5.2 ps, +5.4 ps
+     - +4.5 ps, +6.4 ps
+   * - mean clock arrival at SS
+     - 0.538 ns
+     - 0.538 ns
+     - 0.539 ns
+   * - hold buffers, tile and top
+     - 1,528 and 5,830
+     - 1,528 and 5,235
+     - 1,528 and 4,179
+   * - top cell area
+     - 11,449 um2
+     - 10,806 um2
+     - 10,720 um2
+   * - static IR drop, port skew
+     - 2.07%, 25.4 ps
+     - 2.10%, 24.5 ps
+     - 2.09%, 19.5 ps
+   * - global-route overflow, DRC
+     - 14,592, 0
+     - 14,592, 0
+     - 14,592, 0
+
+Every own check passed but the two hold buffer counts. The top's power goal
+stays 0.27 mW short, and its hold count 1,511 over its goal.
 
 The tile placed for power
 -------------------------
@@ -257,13 +372,9 @@ does not carry the slow delays.
 What was not run
 ----------------
 
-Why the global route's hold repair adds from 1,056 to 6,736 buffers after a
-tree stage whose own repair met hold was not settled. One cause seen from
-reading the constraints is that every port budget counts from a single
-reference register, chosen at the tree stage as the one nearest the mean
-arrival, so that any move of that register's latency on the global routes
-shifts the hold check of all 1,746 port inputs at once; no run isolated it.
+Why the global routes' estimate puts the clock 100 ps late was not traced
+inside the router; it was measured only, on R15-F's databases.
 
 Neither R15-A's tile nor R15-C's top went through the flat timing check,
-and the top runs other than R15-D went through no sign-off. The hold margin
+and of the top's trials only R15-D and h1 went through sign-off. The hold margin
 of a tile with the layout settings was not raised to recover its 12 ps.
