@@ -37,108 +37,117 @@ proc summary {label} {
 }
 summary before
 
-# the first cell input after each short path's startpoint
-# A buffer there sits beside the launching side, which has room, while the
-# capturing registers stand in full gaps. Paths without setup slack to spare
-# for the buffer's delay at SS are left alone.
+# Each round buffers every path still short of the margin, once. A path that
+# one buffer leaves short gets another in the next round, on new routes and
+# parasitics.
 set setup_reserve 40.0
-set loads {}
-set skipped 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
-  set endpoint [get_property $path_end endpoint]
-  if {[get_property $endpoint slack_max] < $setup_reserve} {
-    puts [format "hold buffers: %s left alone, setup slack %.1f ps" [get_full_name $endpoint] [get_property $endpoint slack_max]]
-    incr skipped
-    continue
-  }
-  foreach point [lrange [get_property $path_end points] 1 end] {
-    set pin [get_property $point pin]
-    if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
-      set name [get_full_name $pin]
-      if {$name ni $loads} {
-        lappend loads $name
+set buffer_cell BUFx2_ASAP7_75t_R
+for {set round 1} {$round <= 3} {incr round} {
+  # the first cell input after each short path's startpoint
+  # A buffer there sits beside the launching side, which has room, while the
+  # capturing registers stand in full gaps. Paths without setup slack to spare
+  # for the buffer's delay at SS are left alone.
+  set loads {}
+  set skipped 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    if {[get_property $endpoint slack_max] < $setup_reserve} {
+      puts [format "hold buffers: %s left alone, setup slack %.1f ps" [get_full_name $endpoint] [get_property $endpoint slack_max]]
+      incr skipped
+      continue
+    }
+    foreach point [lrange [get_property $path_end points] 1 end] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
+        set name [get_full_name $pin]
+        if {$name ni $loads} {
+          lappend loads $name
+        }
+        break
       }
-      break
     }
   }
-}
-puts "hold buffers: [llength $loads] to insert, $skipped paths left alone"
-
-# insertion beside each load
-set buffer_cell BUFx2_ASAP7_75t_R
-global_route -start_incremental
-set nets {}
-set new_cells {}
-foreach name $loads {
-  set pin [get_pins $name]
-  set cell_name [get_full_name [get_cells -of_objects $pin]]
-  set inst [$block findInst $cell_name]
-  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-  if {$net ni $nets} {
-    lappend nets $net
+  puts "hold buffers: round $round, [llength $loads] to insert, $skipped paths left alone"
+  if {![llength $loads]} {
+    break
   }
-  lassign [$inst getLocation] x y
-  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $name] -location $location \
-    -buffer_name hold_eco -net_name hold_eco]
-  lappend new_cells [get_full_name $buffer]
-}
 
-# legal sites for the new buffers alone
-# Fillers give way, every other cell is locked, and the fillers come back in
-# the gaps that are left.
-set filler_masters {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $filler_masters} {
-    lappend filler_masters [$master getName]
+  # insertion beside each load
+  global_route -start_incremental
+  set nets {}
+  set new_cells {}
+  foreach name $loads {
+    set pin [get_pins $name]
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $cell_name]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $name] -location $location \
+      -buffer_name hold_eco -net_name hold_eco]
+    lappend new_cells [get_full_name $buffer]
   }
-}
-remove_fillers
-set statuses {}
-foreach inst [$block getInsts] {
-  if {[$inst getName] in $new_cells} continue
-  dict set statuses [$inst getName] [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
-}
-filler_placement $filler_masters
-global_connect
-foreach name $new_cells {
-  lappend nets [[[$block findInst $name] findITerm Y] getNet]
-}
 
-# new routes for the split nets
-source $::env(FASTROUTE_TCL)
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # legal sites for the new buffers alone
+  # Fillers give way, every other cell is locked, and the fillers come back in
+  # the gaps that are left.
+  set filler_masters {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $filler_masters} {
+      lappend filler_masters [$master getName]
+    }
   }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
-
-set markers 0
-if {[file exists $::env(ECO_DRC)]} {
-  set report [open $::env(ECO_DRC)]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" $line]} { incr markers }
+  remove_fillers
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $new_cells} continue
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
   }
-  close $report
-}
-puts "hold buffers: [llength $new_cells] inserted, [llength $nets] nets routed again, $markers router violations"
-if {$markers} {
-  error "the router left $markers violations, see $::env(ECO_DRC)"
-}
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  filler_placement $filler_masters
+  global_connect
+  foreach name $new_cells {
+    lappend nets [[[$block findInst $name] findITerm Y] getNet]
+  }
 
-# timing on the new routes
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_SPEF)
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  # new routes for the split nets
+  source $::env(FASTROUTE_TCL)
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
+
+  set markers 0
+  if {[file exists $::env(ECO_DRC)]} {
+    set report [open $::env(ECO_DRC)]
+    foreach line [split [read $report] "\n"] {
+      if {[string match "violation type:*" $line]} { incr markers }
+    }
+    close $report
+  }
+  puts "hold buffers: round $round, [llength $new_cells] inserted, [llength $nets] nets routed again, $markers router violations"
+  if {$markers} {
+    error "the router left $markers violations, see $::env(ECO_DRC)"
+  }
+
+  # timing on the new routes
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  summary "round $round"
 }
 summary after
 write_db $::env(ECO_OUTPUT)
