@@ -80,11 +80,17 @@ for {set round 1} {$round <= 3} {incr round} {
     set pin [get_pins $name]
     set cell_name [get_full_name [get_cells -of_objects $pin]]
     set inst [$block findInst $cell_name]
-    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
     if {$net ni $nets} {
       lappend nets $net
     }
-    lassign [$inst getLocation] x y
+
+    # at the load pin itself, since a tile's or an SRAM's origin is far from its pins
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [$inst getLocation] x y
+    }
     set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $name] -location $location \
       -buffer_name hold_eco -net_name hold_eco]
