@@ -101,7 +101,7 @@ $(TILE_BUILD)/equiv_place/passed: $(TILE_BUILD)/ddc_tile_placed_functional.v $(T
 
 # clock tree, then repair against the port budgets that the tree sets
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) \
-    flow/ddc_tile/cts_repair.tcl flow/common/scan_order.tcl flow/ddc_tile/rc.tcl $(TILE_CONFIG)
+    flow/ddc_tile/cts_repair.tcl flow/ddc_tile/rc.tcl $(TILE_CONFIG)
 	$(TILE_FLOW) clean_cts
 	$(TILE_FLOW) cts
 
@@ -112,7 +112,7 @@ $(TILE_BUILD)/ddc_tile_cts_timing.txt: $(TILE_RESULTS)/4_cts.odb flow/common/sta
 	head -5 $@
 
 # global route with repair, detailed route, filler cells
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb flow/ddc_tile/global_route.tcl $(TILE_CONFIG)
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG)
 	$(TILE_FLOW) clean_route
 	$(TILE_FLOW) route
 

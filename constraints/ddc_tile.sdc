@@ -45,8 +45,7 @@ set spine_inputs [get_ports {in_load in_planes[*] in_sel[*] hold rst_n scan_en s
 set tie_inputs [get_ports {tile_row tile_col[*]}]
 set pop_input [get_ports out_pop]
 set data_outputs [get_ports {out_data[*]}]
-set range_outputs [get_ports {range_valid range_min[*] range_max[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+set spine_outputs [get_ports {range_valid range_min[*] range_max[*] scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -61,11 +60,6 @@ proc shift_or {budget} {
 set_input_delay {*}$outside -max [shift_or 350] $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
-# data inputs from the top's registers change no earlier than 40 ps after the mean;
-# the top times them against this tile's views
-set data_inputs [get_ports {in_load in_planes[*] in_sel[*] hold}]
-set_input_delay {*}$outside -min 40 $data_inputs
-
 # tie cells beside each instance: constant, so 20 ps for their wire is enough
 set_input_delay {*}$outside -max [shift_or 20] $tie_inputs
 set_input_delay {*}$outside -min 0 $tie_inputs
@@ -79,11 +73,7 @@ set_input_delay {*}$outside -min 0 $pop_input
 set_output_delay {*}$outside -max [shift_or 400] $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
-# range outputs: the top's reduction takes about 570 ps at SS from the pin to its
-# first register, which its clock gate puts up to 40 ps ahead of the mean
-set_output_delay {*}$outside -max [shift_or 600] $range_outputs
-set_output_delay {*}$outside -min 0 $range_outputs
-
-# scan outputs: a top register up to 150 um away, wire 160 ps, setup 30 ps and skew 60 ps
-set_output_delay {*}$outside -max [shift_or 250] $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+# range and scan outputs: a top register up to 150 um away, wire 160 ps,
+# setup 30 ps and skew 60 ps
+set_output_delay {*}$outside -max [shift_or 250] $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs

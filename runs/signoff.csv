@@ -1,16 +1,16 @@
 name,figure,value
-ddc_tile,cell_area_um2,2063.08
+ddc_tile,cell_area_um2,2170.67
 ddc_tile,core_area_um2,3440.88
 ddc_tile,die_area_um2,3701.45
 ddc_tile,excepted_endpoints,0
 ddc_tile,exceptions,2
-ddc_tile,hold_slack_ns,0.005058
+ddc_tile,hold_slack_ns,0.012246
 ddc_tile,period_ns,0.88889
-ddc_tile,power_mw,8.86895
-ddc_tile,setup_slack_ns,0.039808
-ddc_tile,synth_cells,11245
+ddc_tile,power_mw,9.17415
+ddc_tile,setup_slack_ns,0.018672
+ddc_tile,synth_cells,11233
 ddc_tile,timed_endpoints,11846
-ddc_tile,wire_length_um,80577.9
+ddc_tile,wire_length_um,82004.3
 zebu_ddc,bench_first_beat_latency_cycles,10
 zebu_ddc,bench_pass_latency_cycles,2
 zebu_ddc,bench_tile_interval_cycles,4

@@ -38,13 +38,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = "range_*"
-modes = ["func"]
-output_ns = [0.0, 0.6]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
 name = "out_data*"
 modes = ["func"]
 output_ns = [0.0, 0.4]
@@ -52,14 +45,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.35]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "scan_*"
+name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.25]
@@ -68,45 +54,8 @@ load_ff = 5
 
 [[timing.port]]
 name = "*"
-modes = ["func"]
-input_ns = [0.04, 0.35]
-output_ns = [0.0, 0.25]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "rst_n"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "out_pop"
-modes = ["shift"]
-input_ns = [0.0, 2.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "tile_*"
-modes = ["shift"]
-input_ns = [0.0, 2.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.04, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -41,8 +41,5 @@ export TILE_TIMING_SDC = constraints/ddc_tile.sdc
 # that hold inside a block loses at the top
 export HOLD_SLACK_MARGIN = 15
 
-# setup margin in ps for the global route's repair and for extraction
+# setup margin in ps for the hold cells that global-route repair adds and for extraction
 export SETUP_SLACK_MARGIN = 10
-
-# global route: no hold repair, see the hook
-export PRE_GLOBAL_ROUTE_TCL = flow/ddc_tile/global_route.tcl

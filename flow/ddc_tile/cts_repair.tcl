@@ -2,13 +2,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(TILE_TIMING_SDC)
 set_propagated_clock [all_clocks]
-
-# scan chains in the order of their clock leaves
-source [file join [file dirname [info script]] .. common scan_order.tcl]
 estimate_parasitics -placement
 
-# The delay cells, which the platform bars with the other weak cells, mend hold
-# with about half the area of buffers.
+# Hold is mostly scan shift, from each QN straight to the next SI. The delay cells,
+# which the platform bars with the other weak cells, mend it with about half the area.
 unset_dont_use [get_lib_cells {HB*}]
 repair_timing_helper
 detailed_placement
