@@ -14,7 +14,9 @@ of the routed top (records R06 to R09), D30 from the floorplan as built
 against the requirements, D31 to D37 from the review of the designed
 clock trunk of record R12 against the requirements, and D38 to D43 from the
 review of ``clk`` moved to the north edge (trial R14-C of record R14) and
-from trials R14-C and R14-D.
+from trials R14-C and R14-D. D44 to D49 come from the review of the tile's
+changed port budgets and scan order and of the top's route and hold repair
+(record R16); the tile's change was not kept.
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +403,64 @@ from trials R14-C and R14-D.
        The ECO step's swaps now leave ``dont_touch`` cells alone, since the
        run first stopped on a pass-through repeater.
      - trial R14-D, record R14
+   * - D44
+     - The 600 ps budget of ``range_*`` is derived from flat timing (218.9
+       ps after the mean at the pin) and the tile timed alone (45 ps more),
+       but the top is timed by the tile's views. Whatever part of the 45 ps
+       is derate rather than load stays in the views, so a tile closed at
+       the limit can meet the budget and still miss setup at the top by up
+       to that part (about 12 ps for a 5% derate on 250 ps).
+     - medium
+     - The change is not kept, since the top did not close on the changed
+       tile for other reasons (record R16). A budget for the ranges that
+       counts the reduction logic is to be derived from the top's timing
+       against the tile's views.
+     - trial R16-G and runs R16-J and R16-K, record R16
+   * - D45
+     - The minimum of 40 ps on the tile's data inputs is not a property of
+       the top's paths. A broadcast register clocked 40 ps ahead of the
+       tile's mean by the tree's skew bound, with about 40 ps of
+       clock-to-output at FF and little wire to the nearest tile, changes
+       the pin at the mean.
+     - medium
+     - The minimum only sets how hold is shared between the levels. The
+       top's hold check times every tile data pin against the tile's
+       views, whose hold arcs carry what the input registers need, so its
+       repair pads the pins that arrive early, and flat timing checks the
+       sum. Not kept with the rest of the change (record R16).
+     - class "top to tile input pin" of the top's hold buffer count: one
+       pin in trial R16-I, none in R16-G and R16-H
+   * - D46
+     - The routed hold ECO placed each buffer at the load cell's origin.
+       For a tile pin that is the tile's corner, up to 70 um from its
+       spine-facing pins, and the buffer's nets would cross the tile.
+     - high
+     - The buffer is placed at the load pin (commit 2cedb87).
+     - none yet: the ECO step of run R16-L added no hold buffer
+   * - D47
+     - The routed hold ECO stops with an error when the router leaves a
+       marker in any round, so the rounds before it are lost, and it ends
+       without an error when paths stay short after three rounds.
+     - low
+     - Kept: a marker stops ``make signoff`` where it is seen, and
+       sign-off's hold check judges any path left short.
+     - every ``make signoff``
+   * - D48
+     - The route repair routed anew every net named in a marker, clock
+       nets included, and did not count what its last round left. A clock
+       net routed again after the tree was timed changes its arrival, and
+       a net that the router cannot finish turns a short into an open.
+     - medium
+     - Clock nets are left alone, the count after the last round goes to
+       the log, and unrouted nets are counted by the same step and judged
+       by sign-off.
+     - route log of run R16-K: 86 markers and 105 signal nets, none left
+       after one round
+   * - D49
+     - The ``out_pop`` budget adds up to 651 ps (356, 25 and 270) against
+       650 ps in the constraints, so the tile is timed 1 ps optimistic
+       there.
+     - low
+     - None: its 270 ps of buffer tree is an estimate far coarser than
+       1 ps, and the top's own timing judges the real path.
+     - specification, section "Tile port budgets"

@@ -369,7 +369,8 @@ a port register must lie within the port skew window (5% of the period,
 44.4 ps) of it at every corner. After routing, a timing ECO moves the buffers
 of branches whose registers all arrive after the mean to the faster L cells
 of the same outline (record R09), and paths that stay short of hold get a
-buffer beside their launching side (record R10).
+buffer at their first load beside the launching side (record R10), in up to
+three rounds (record R16).
 
 A designed trunk was built and withdrawn (record R12): clock gates copied per
 16 um square, an H-tree of equal branches along the spine to eight taps, the
@@ -405,6 +406,18 @@ stage's repair halve its count, but the global route's repair, which bars
 them again, then buffers the whole top anew; and feeding stage 1's leaf
 buffers from their parent's input spreads stage 1 over 49 ps without saving
 buffers (record R13). Both levels keep release 1.0's repair.
+
+The tile's two large classes were also removed at their source (record
+R16): scan chains reordered by clock leaf before the tree stage's hold
+repair, a minimum input delay of 40 ps on the data inputs that the top's
+registers drive (the top's hold check times those pins against the tile's
+views, and its repair padded one of them), no hold repair on the tile's
+global routes, and 600 ps for the range outputs, so that their budget
+counts the top's reduction logic. The tile then signed off with 86 hold
+buffers at 8.869 mW (run R16-J), but its views changed the top's synthesis
+and placement, and the top's layout routed 16% longer and stopped in its
+slew ECO step (run R16-K). The tile therefore keeps release 1.1's budgets
+and flow.
 
 The design repair on the top's global routes mends slew, capacitance and
 fanout only. The layout tool's cures of nets that switching neighbours could
@@ -513,8 +526,12 @@ coefficient SRAM kept 26% (3,102 nets against 4,218 tracks) where it had kept
 grid, the tile's pins and the tree's slew aim, so only its route and cut
 figures are credited to the floorplan. The cost is a narrower spine where an
 SRAM row faces a tile row (24 um in record R07, 26.7 um as built), which the
-cut table below follows. The top has routed without a router violation since
-record R08.
+cut table below follows. The top routed without a router violation from
+record R08 to record R15. In run R16-J a new placement left 86 router
+violations, most of them shorts on M6 at the edges of SRAMs ``u_sram_s1`` to
+``u_sram_s3``, where the nets that cross the SRAM row meet the pins' vias. The detailed route is therefore followed by a
+repair that tells the global router that the area around each marker is
+full and routes the markers' signal nets anew (record R16).
 
 .. list-table::
    :header-rows: 1

@@ -609,3 +609,73 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - tile 2,171, top 10,720
      - r15_crosstalk_power.rst
+   * - R16-B
+     - tile (from R15-J's tree stage)
+     - data inputs with a minimum of 40 ps, no hold repair on the global routes: 653 hold buffers, 8.924 mW at sign-off
+     - +23.7
+     - 0
+     - +10.5
+     - 
+     - 
+     - 
+     - r16_tile_budgets.rst
+   * - R16-F
+     - tile (from R15-J's placement)
+     - as R16-B, with scan chains reordered by clock leaf and 600 ps for the range outputs: 25 hold buffers, 8.872 mW at sign-off
+     - +22.1
+     - 0
+     - +13.5
+     - 
+     - 
+     - 
+     - r16_tile_budgets.rst
+   * - R16-G
+     - top (tile of R16-B)
+     - ECO steps from R15-J's placement: 2,147 buffers at the tree stage for setup from the tile's ranges, hold -19.7 ps past the ECO's margin after its steps; not kept
+     - +1.9 (ECO timing)
+     - 0
+     - -12.7 (ECO timing)
+     - 
+     - 
+     - 
+     - r16_tile_budgets.rst
+   * - R16-I
+     - top (tile of R16-F)
+     - ECO steps from R15-J's placement: routed hold -22.0 ps, three rounds of hold buffers (351) close it
+     - +15.2 (ECO timing)
+     - 0
+     - +7.0 (ECO timing)
+     - 
+     - 
+     - 
+     - r16_tile_budgets.rst
+   * - R16-J
+     - both, clean clone of c04b79d
+     - clean ``make signoff THREADS=8``: tile SIGNOFF FAIL on ``record`` alone (8.869 mW, 86 hold buffers), then SIGNOFF PASS with ``--record``; the top's detailed route left 86 violations and the run stopped at extraction
+     - tile +39.8
+     - 0
+     - tile +5.1
+     - 10,529
+     - 86 (top)
+     - tile 2,063
+     - r16_tile_budgets.rst
+   * - R16-K
+     - both, clean clone of 2cedb87
+     - clean ``make signoff THREADS=8`` with the route repair: 86 router violations to none in one round, then 127 pass-through hops over the slew limit and 2,900 router violations in the slew ECO step, where the run stopped
+     - 
+     - 
+     - 
+     - 10,529
+     - 2,900 (slew step)
+     - tile 2,063
+     - r16_tile_budgets.rst
+   * - R16-L
+     - both, clean clone of c99522d
+     - clean ``make signoff THREADS=8`` (41.6 minutes) with the tile back to release 1.1's flow and the top's route repair and hold ECO rounds: R15-J's figures again, SIGNOFF OPEN at both levels on the goals alone, ``record`` passed; every own check passes but the two hold buffer counts
+     - tile +18.7, top +9.8
+     - 0
+     - tile +12.2, top +4.8
+     - 14,592
+     - 0
+     - tile 2,171, top 10,720
+     - r16_tile_budgets.rst
