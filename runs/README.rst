@@ -679,3 +679,13 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - tile 2,171, top 10,720
      - r16_tile_budgets.rst
+   * - R16-M
+     - top (R15-J's netlist, tile views of R16-J)
+     - floorplan and placement only, to separate the views from the netlist: global placement wire 2.12 m (R15-J 2.00 m, R16-J 2.22 m), 9,333 buffers from the placement repair (6,413 and 8,365)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r16_tile_budgets.rst

@@ -145,6 +145,14 @@ differ from R15-J's in more than the intended arcs: data outputs 16 ps
 later on average (up to 54 ps), and a clock tree path 18 ps longer, to
 which the top's tree and repair react.
 
+Trial R16-M placed R15-J's top netlist with R16-J's tile views, to tell the
+two apart. Its global placement's wire came to 2.12 m and its placement
+repair inserted 9,333 buffers, against 2.00 m and 6,413 in R15-J and 2.22 m
+and 8,365 in R16-J, so the views alone move the top's timing-driven
+placement about as far as the new netlist does. Setting the tile's views
+of its clock tree and data outputs as budgets, as the range outputs were,
+is the step that this leaves for a tile that the top can close on.
+
 What was kept
 -------------
 
