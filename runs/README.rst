@@ -689,3 +689,13 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 
      - 
      - r16_tile_budgets.rst
+   * - R16-N
+     - tile (from R15-J's placement)
+     - the hold changes of R16-C with the ranges at 250 ps: 22 hold buffers, 9.007 mW (estimate); the slow view's data outputs moved by -16 to +70 ps and its ranges by -7 to +30 ps against R15-J's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r16_tile_budgets.rst

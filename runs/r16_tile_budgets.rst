@@ -152,6 +152,13 @@ and 8,365 in R16-J, so the views alone move the top's timing-driven
 placement about as far as the new netlist does. Setting the tile's views
 of its clock tree and data outputs as budgets, as the range outputs were,
 is the step that this leaves for a tile that the top can close on.
+Trial R16-N shows why such budgets are needed: built from R15-J's tile
+placement with only the hold changes (minimum of 40 ps, chains reordered by
+leaf, no hold repair on the global routes, ranges left at 250 ps), the tile
+took 22 hold buffers (9.007 mW, estimate), and its slow view still moved
+the data outputs' clock-to-output by -16 to +70 ps and the ranges' by -7 to
++30 ps against R15-J's. The tile's flow keeps only its own budgets, so
+every path that they leave with slack drifts with any change of the tile.
 
 What was kept
 -------------
