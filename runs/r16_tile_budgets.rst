@@ -245,3 +245,15 @@ its final layout.
 Record R11 estimated that the tile would draw 8.915 mW even without any
 hold buffer. Run R16-J drew 8.869 mW with 86, so that estimate does not
 hold; where it went wrong was not traced.
+
+What stays open
+---------------
+
+- The tile's goals (8.90 mW, 764 hold buffers), met by R16-J's tile, wait
+  for a top that closes on its views. Tighter budgets for the data outputs
+  and the clock tree would hold those arcs in place, but the inputs' setup
+  arcs improve by about 90 ps without the hold buffers, and the top's
+  timing-driven placement reacts to that as well (R16-M). A top placement
+  that depends less on the tiles' arcs, for example the broadcast, queue
+  and reduction logic held to regions of the floorplan, was not tried.
+- The top's goals and hold count, as after record R15.
