@@ -43,6 +43,8 @@ module apb_regs (
   logic        done_flag;
   logic        error_flag;
   logic        done_seen;
+  logic        end_taken;
+  logic        error_taken;
   logic        ack_seen;
   logic        done_sync;
   logic        busy_sync;
@@ -227,7 +229,7 @@ module apb_regs (
       if (issue && write_ok && is_start && core_rst_in_apb_n) begin
         start_tgl <= ~start_tgl;
         pending <= 1'b1;
-      end else if (done_edge) begin
+      end else if (end_taken) begin
         pending <= 1'b0;
       end
     end
@@ -241,6 +243,24 @@ module apb_regs (
     end
   end
 
+  // A core reset clears the error flag at its next clk edge, which can come
+  // before this side's end of the handshake is cleared. The end of a pass is
+  // therefore taken by one flop that the core reset clears, together with the
+  // error flag, and DONE and ERROR follow it a cycle later.
+  always_ff @(posedge apb_pclk) begin
+    if (!handshake_rst_n) begin
+      end_taken <= 1'b0;
+    end else begin
+      end_taken <= done_edge && pending;
+    end
+  end
+
+  always_ff @(posedge apb_pclk) begin
+    if (done_edge) begin
+      error_taken <= core_error;
+    end
+  end
+
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
       done_flag <= 1'b0;
@@ -248,9 +268,9 @@ module apb_regs (
     end else if (issue && write_ok && is_start && core_rst_in_apb_n) begin
       done_flag <= 1'b0;
       error_flag <= 1'b0;
-    end else if (done_edge && pending) begin
+    end else if (end_taken) begin
       done_flag <= 1'b1;
-      error_flag <= core_error;
+      error_flag <= error_taken;
     end
   end
 

@@ -11,12 +11,18 @@ module bcast (
   output logic [463:0] planes_west,
   output logic [463:0] planes_east,
   output logic [511:0] tile_sel,
-  output logic [19:0]  tile_index
+  output logic [19:0]  tile_index,
+  output logic         line_push,
+  output logic [15:0]  line_num,
+  output logic [15:0]  line_eval
 );
 
   logic         cap_valid;
   logic [463:0] cap_planes;
   logic [19:0]  cap_index;
+  logic         cap_first;
+  logic [15:0]  cap_eval;
+  logic         cap_fresh;
   logic [511:0] cap_sel;
   logic         cap_gclk;
   logic         bc_gclk;
@@ -63,8 +69,23 @@ module bcast (
       cap_planes[116*k +: 116] <= coef_rdata[128*k +: 116];
     end
     cap_index <= {coef_rdata[251:244], coef_rdata[127:116]};
+    cap_first <= coef_rdata[252];
+    cap_eval <= {coef_rdata[503:500], coef_rdata[383:372]};
     cap_sel <= sel_rdata;
   end
+
+  // the reduction unit learns each line with work from its first evaluated tile
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cap_fresh <= 1'b0;
+    end else begin
+      cap_fresh <= read_q;
+    end
+  end
+
+  assign line_push = cap_fresh && cap_first;
+  assign line_num = cap_index[19:4];
+  assign line_eval = cap_eval;
 
   // selects of north tile t are byte t of each select sram, south tile t byte 8+t
   always_comb begin

@@ -35,6 +35,7 @@ module core_ctrl (
   logic snap_sync;
   logic snap_seen;
   logic busy;
+  logic start_edge;
   logic take;
   logic finish;
   logic [2:0] tail;
@@ -55,9 +56,20 @@ module core_ctrl (
     .q(snap_sync)
   );
 
-  // start, taken only while idle
-  assign take = (start_sync ^ start_seen) && !busy;
+  // An apb reset clears the configuration at its next apb_pclk edge, which can
+  // come before this side's end of the handshake is cleared. The start is
+  // therefore taken by one flop that the apb reset clears, a cycle after the
+  // configuration is copied, and the pass follows that flop.
+  assign start_edge = (start_sync ^ start_seen) && !busy;
   assign finish = busy && !pass_start && pass_idle;
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      take <= 1'b0;
+    end else begin
+      take <= start_edge;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
@@ -88,7 +100,7 @@ module core_ctrl (
       tile_count_n <= '1;
       clear_z0_n <= '1;
       clear_stencil_n <= '1;
-    end else if (take) begin
+    end else if (start_edge) begin
       meta_base_n <= ~apb_meta_base;
       range_base_n <= ~apb_range_base;
       group_base_n <= ~apb_group_base;

@@ -12,7 +12,6 @@ module reduce (
   input  logic         line_push,
   input  logic [15:0]  line_num,
   input  logic [15:0]  line_eval,
-  output logic         line_room,
   input  logic         done_north,
   input  logic         done_south,
   output logic         req_valid,
@@ -31,6 +30,7 @@ module reduce (
 );
 
   localparam int RECORDS = 16;
+  localparam int LINES = 16;
 
   function automatic logic [15:0] lowest_onehot(input logic [15:0] mask);
     lowest_onehot = mask & (~mask + 16'd1);
@@ -185,14 +185,17 @@ module reduce (
     end
   end
 
-  // lines announced by the walker
+  // Lines with work, announced by the queue read of their first evaluated tile.
+  // Each waiting line holds an allocated record slot of its own, so the line
+  // fifo is never fuller than the record buffer.
   logic [31:0] line_head;
-  logic [1:0]  line_count;
+  logic [4:0]  line_count;
   logic        line_pop;
 
   ddc_fifo #(
     .WIDTH(32),
-    .DEPTH(2)
+    .DEPTH(LINES),
+    .GATED(1'b1)
   ) u_lines (
     .clk(clk),
     .rst_n(rst_n),
@@ -204,8 +207,6 @@ module reduce (
     .second(),
     .count(line_count)
   );
-
-  assign line_room = line_count != 2'd2;
 
   // two line buffers
   logic [1:0]  assigned;
@@ -434,6 +435,7 @@ module reduce (
   logic [63:0] meta_data_q;
   logic        out_ready;
   logic        out_valid;
+  logic        commit_settle;
 
   // The tile counts are compared a cycle ahead. A stale result is safe: the
   // counts fall only at a commit start, the committing buffer changes only at a
@@ -502,7 +504,6 @@ module reduce (
   // The line addresses of the committing buffer are added two cycles after it
   // changes, so no commit starts in the cycle after a commit ends.
   logic [15:0] commit_line;
-  logic        commit_settle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -601,6 +602,6 @@ module reduce (
 
   assign meta_valid = out_valid && port_on;
 
-  assign idle = assigned == 2'd0 && line_count == 2'd0 && alloc_count == 5'd0 && !meta_valid_q && !out_valid;
+  assign idle = assigned == 2'd0 && line_count == 5'd0 && alloc_count == 5'd0 && !meta_valid_q && !out_valid;
 
 endmodule

@@ -55,6 +55,8 @@ module tile_queue (
   logic [15:0] cur_line;
   logic [15:0] cur_left;
   logic [15:0] cur_clear;
+  logic [15:0] cur_mask;
+  logic        cur_first;
   logic [3:0]  cur_pos;
   logic        cur_is_clear;
   logic        second;
@@ -210,6 +212,7 @@ module tile_queue (
       cur_valid <= 1'b0;
       cur_fresh <= 1'b0;
       second <= 1'b0;
+      cur_first <= 1'b0;
     end else begin
       cur_fresh <= line_pop;
       if (line_pop) begin
@@ -220,6 +223,11 @@ module tile_queue (
       if (fill_go && !cur_is_clear) begin
         second <= !second;
       end
+      if (line_pop) begin
+        cur_first <= 1'b1;
+      end else if (fill_done) begin
+        cur_first <= 1'b0;
+      end
     end
   end
 
@@ -227,6 +235,7 @@ module tile_queue (
     if (line_pop) begin
       cur_line <= line_head[15:0];
       cur_left <= line_head[31:16];
+      cur_mask <= line_head[31:16];
       cur_clear <= line_head[47:32];
     end else if (cur_fresh) begin
       cur_pos <= pos_load;
@@ -293,7 +302,9 @@ module tile_queue (
     end
   end
 
-  // the tile index travels in bits 127:116 of planes 0 and 1
+  // The tile index travels in bits 127:116 of planes 0 and 1, and the line's
+  // first evaluated tile carries a flag and the line's evaluated tiles in those
+  // of planes 1 to 3, for the reduction unit.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       coef_wdata[k] = clear_pair[k] ? 128'd0 : {12'd0, fb_data[fb_rd_pair[k]][128*k +: 116]};
@@ -305,6 +316,9 @@ module tile_queue (
     end
     coef_wdata[0][127:116] = tile_index[11:0];
     coef_wdata[1][123:116] = tile_index[19:12];
+    coef_wdata[1][124] = cur_first;
+    coef_wdata[2][127:116] = cur_mask[11:0];
+    coef_wdata[3][119:116] = cur_mask[15:12];
   end
 
   logic [3:0] coef_ce;

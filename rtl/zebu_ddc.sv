@@ -191,7 +191,6 @@ module zebu_ddc (
   logic [15:0]  line_eval;
   logic [15:0]  line_clear;
   logic         queue_line_room;
-  logic         reduce_line_room;
   logic         walk_done;
 
   meta_walker u_walker (
@@ -209,7 +208,7 @@ module zebu_ddc (
     .ret_data(ret_data),
     .queue_room(queue_room),
     .queue_reserve(queue_reserve),
-    .line_room(queue_line_room && reduce_line_room),
+    .line_room(queue_line_room),
     .line_push(line_push),
     .line_num(line_num),
     .line_eval(line_eval),
@@ -263,6 +262,9 @@ module zebu_ddc (
   logic [511:0] tile_sel;
   logic         row_load;
   logic [19:0]  tile_index;
+  logic         read_line_push;
+  logic [15:0]  read_line_num;
+  logic [15:0]  read_line_eval;
 
   tile_queue u_queue (
     .clk(clk),
@@ -304,7 +306,10 @@ module zebu_ddc (
     .planes_west(planes_west),
     .planes_east(planes_east),
     .tile_sel(tile_sel),
-    .tile_index(tile_index)
+    .tile_index(tile_index),
+    .line_push(read_line_push),
+    .line_num(read_line_num),
+    .line_eval(read_line_eval)
   );
 
   // evaluation tiles
@@ -714,10 +719,9 @@ module zebu_ddc (
     .range_valid(range_valid[0]),
     .tile_range(tile_range),
     .alloc(alloc),
-    .line_push(line_push),
-    .line_num(line_num),
-    .line_eval(line_eval),
-    .line_room(reduce_line_room),
+    .line_push(read_line_push),
+    .line_num(read_line_num),
+    .line_eval(read_line_eval),
     .done_north(done_north),
     .done_south(done_south),
     .req_valid(red_valid),
@@ -799,6 +803,14 @@ module zebu_ddc (
         assert (beats_total + {7'd0, first_push} == reads_before)
           else $error("first north beat later than 13 cycles after its queue read");
       end
+    end
+  end
+
+  // the reduction unit's line fifo never overflows
+  always_ff @(posedge clk) begin
+    if (checks_on && core_rst_n) begin
+      assert (!(read_line_push && u_reduce.line_count == 5'd16 && !u_reduce.line_pop))
+        else $error("reduction line fifo overflow");
     end
   end
 

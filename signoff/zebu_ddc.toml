@@ -113,7 +113,7 @@ scheme = "qualified"
 from = ["u_apb.cfg_tile_count", "u_apb.cfg_raw_base", "u_apb.cfg_clear_z0", "u_apb.cfg_clear_stencil",
         "u_apb.cfg_range_base", "u_apb.cfg_meta_base", "u_apb.cfg_group_base", "u_apb.cfg_comp_base"]
 modes = ["func"]
-reason = "quasi-static configuration, copied by the core when the start toggle has passed its synchronizer; the APB side writes it only while idle"
+reason = "quasi-static configuration, copied by the core when the start toggle has passed its synchronizer; the APB side writes it only while idle, and the pass begins a cycle later from a single flop that the APB reset as seen in the core domain clears, so no pass runs on a copy that an APB reset cleared"
 
 [[crossing]]
 scheme = "qualified"
@@ -125,7 +125,7 @@ reason = "counter snapshot held in the core domain until its acknowledge toggle 
 scheme = "qualified"
 from = ["u_walker.error_seen"]
 modes = ["func"]
-reason = "error flag of a pass, static from the end of the pass; the APB side takes it on the edge of the synchronized done toggle"
+reason = "error flag of a pass, sampled by the APB side on the edge of the synchronized done toggle; it changes only at a start, which waits for DONE, and at a core reset, and a core reset that meets the end of a pass also clears the single flop that takes the end, so DONE and ERROR are set together from the flop and the sample or not at all"
 
 [[crossing]]
 scheme = "other"
