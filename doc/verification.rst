@@ -19,7 +19,8 @@ Testbench
      - job
    * - ``ddc_tb_pkg``
      - case files, the memory image seen by the block, the expected transfers
-       of the pass in progress, and the error count
+       of the pass in progress, and the error count. A run can load another
+       case between passes
    * - ``ddc_tb_memory``
      - read port: request ready at a set percentage, in-order returns after a
        fixed latency, a random latency of 1 to 100 cycles, or in bursts. Lines
@@ -52,7 +53,9 @@ The following is checked in every run:
 - every outstanding request is dropped while ``rst_n`` is low;
 - raw beats come in plan order on each port with the address and data of
   ``exp_raw.hex``, and each port runs at most 17 beats ahead of the other
-  (the four beats of the output stage and the 13-cycle bound of the pipeline);
+  (the four beats of the output stage and the 13-cycle bound of the pipeline).
+  ``exp_raw.hex`` lists the rows of the evaluated tiles only, and each case
+  is checked to list exactly the tiles that its pass evaluates;
 - metadata writes are 8-byte aligned and come in commit order with the data of
   the expected files, and no write of a line is presented before every beat of
   every evaluated tile of that line was taken on both raw ports;

@@ -4,10 +4,14 @@
 Run from anywhere: python3 tests/cases/gen_cases.py. The output is fixed by
 the seeds below, so a second run rewrites byte-identical files.
 
-Each case folder (workload, mixed, corners, small, empty) holds the memory
+Each case folder (workload, mixed, corners, small, empty, reserved,
+queue_alternate, queue_dense, queue_sparse, neighbours) holds the memory
 image and the expected results of one pass, in the case format of the top
-testbench. The folder tile/ holds vectors for the evaluation tile bench, one
-word a line for $readmemh:
+testbench. comp.hex lists the two lines of each compressed tile and
+exp_raw.hex the eight rows of each evaluated tile, each tile's words after an
+@ line that gives the index of its first word. Other tiles have zero lines
+and no rows. The folder tile/ holds vectors for the evaluation tile bench,
+one word a line for $readmemh:
 
     count.hex   1 word          M, the number of depth tiles
     planes.hex  M words x 464   in_planes of depth tile j
@@ -34,12 +38,20 @@ GRADIENT_MIN = -(1 << 35)
 
 
 def write_hex(path, words, bits):
+    write_listed_hex(path, [(None, words)], bits)
+
+
+def write_listed_hex(path, blocks, bits):
+    """Blocks of (first word index, words); an index goes out as an @ line of $readmemh."""
     digits = (bits + 3) // 4
     with open(path, "w", newline="\n") as handle:
         handle.write(HEADER)
-        for word in words:
-            assert 0 <= word < (1 << bits), (path, hex(word))
-            handle.write(f"{word:0{digits}x}\n")
+        for first, words in blocks:
+            if first is not None:
+                handle.write(f"@{first:x}\n")
+            for word in words:
+                assert 0 <= word < (1 << bits), (path, hex(word))
+                handle.write(f"{word:0{digits}x}\n")
 
 
 # random planes
@@ -462,6 +474,10 @@ def line_kinds(rng, pattern):
         return [rng.choice((cleared, compressed)) for _ in range(16)]
     if pattern == "alternate":
         return [(raw, compressed)[tile % 2] for tile in range(16)]
+    if pattern == "even compressed":
+        return [(compressed, raw)[tile % 2] for tile in range(16)]
+    if pattern == "compressed":
+        return [compressed] * 16
     raise ValueError(pattern)
 
 
@@ -561,6 +577,68 @@ def empty_case(rng):
     return make_config(count, bases, 0, 0), image
 
 
+def reserved_case(rng):
+    count = 32
+    image = empty_image(rng, count)
+    fill_lines(rng, image, ["mixed", "mixed"], realistic_plane)
+    kinds = [entry & 3 for entry in image["meta"]]
+    assert model.KIND_RESERVED in kinds and model.KIND_COMPRESSED in kinds[16:]
+    bases = (0x0300000000, 0x0300000800, 0x0300001000, 0x0300010000, 0x0300100000)
+    return make_config(count, bases, 0x2468ACE0, 0x00007E03), image
+
+
+# The queue cases hold 272 compressed tiles each, more than the queue's 256
+# slots and the pipeline behind it, so that a stalled pass fills the queue.
+
+def queue_case(rng, lines, pattern):
+    count = 16 * lines
+    image = empty_image(rng, count)
+    fill_lines(rng, image, [pattern] * lines, realistic_plane)
+    bases = (0x2000000000, 0x2000100000, 0x2000200000, 0x2100000000, 0x2200000000)
+    return make_config(count, bases, 0x0F0F0F0F, 0x00000A01), image
+
+
+def queue_alternate_case(rng):
+    return queue_case(rng, 34, "even compressed")
+
+
+def queue_dense_case(rng):
+    return queue_case(rng, 17, "compressed")
+
+
+def queue_sparse_case(rng):
+    return queue_case(rng, 272, "one compressed")
+
+
+def neighbour_lines():
+    """Evaluated positions of each line.
+
+    Line k of a chain ends on tile k, and line k + 1 leaves tile k raw beside
+    its evaluated neighbour k ^ 1, so that line k + 1's range line returns
+    while line k's last tile is still in the pipeline. A chain has 17 lines,
+    an odd count, so its second copy meets the other line buffer at each
+    position. The first line gives both chains the same line before them.
+    """
+    chain = [[0]]
+    for k in range(15):
+        chain.append(sorted({k ^ 1, k + 1}))
+    chain.append([14])
+    return [[14]] + chain + chain
+
+
+def neighbours_case(rng):
+    lines = neighbour_lines()
+    count = 16 * len(lines)
+    image = empty_image(rng, count)
+    for line, positions in enumerate(lines):
+        for offset in positions:
+            kind = rng.choice((model.KIND_CLEARED, model.KIND_COMPRESSED))
+            planes = [realistic_plane(rng) for _ in range(4)]
+            set_tile(image, 16 * line + offset, kind, rng, compressed_lines(planes, random_selects(rng)))
+    bases = (0x0400000000, 0x0400001000, 0x0400002000, 0x0400100000, 0x0401000000)
+    return make_config(count, bases, 0x13579BDF, 0x00005502), image
+
+
 def write_case(folder, config, image):
     check_bases(config)
     result = model.run_pass(config, image["meta"], image["range"], image["group"], image["comp"])
@@ -580,12 +658,12 @@ def write_case(folder, config, image):
     write_hex(folder / "meta.hex", image["meta"], 32)
     write_hex(folder / "range.hex", image["range"], 32)
     write_hex(folder / "group.hex", image["group"], 32)
-    write_hex(folder / "comp.hex", image["comp"], 512)
-
-    rows = []
-    for tile in range(count):
-        rows += result.raw_rows.get(tile, [0] * 8)
-    write_hex(folder / "exp_raw.hex", rows, 1280)
+    # only the compressed tiles' lines and the evaluated tiles' rows are listed
+    compressed = [tile for tile in range(count) if image["meta"][tile] & 3 == model.KIND_COMPRESSED]
+    assert all(image["comp"][2 * tile] == image["comp"][2 * tile + 1] == 0
+               for tile in range(count) if tile not in compressed)
+    write_listed_hex(folder / "comp.hex", [(2 * tile, image["comp"][2 * tile:2 * tile + 2]) for tile in compressed], 512)
+    write_listed_hex(folder / "exp_raw.hex", [(8 * tile, result.raw_rows[tile]) for tile in sorted(result.raw_rows)], 1280)
     write_hex(folder / "exp_meta.hex", result.meta, 32)
     write_hex(folder / "exp_range.hex", result.ranges, 32)
     write_hex(folder / "exp_group.hex", result.groups, 32)
@@ -673,6 +751,11 @@ def main():
         ("corners", corners_case),
         ("small", small_case),
         ("empty", empty_case),
+        ("reserved", reserved_case),
+        ("queue_alternate", queue_alternate_case),
+        ("queue_dense", queue_dense_case),
+        ("queue_sparse", queue_sparse_case),
+        ("neighbours", neighbours_case),
     ]):
         rng = random.Random(0xDDC0 + seed)
         config, image = maker(rng)
