@@ -33,7 +33,8 @@
       "+test=random +case=mixed +seed=3",
       "+test=plain +case=corners",
       "+test=farline +case=mixed",
-      "+test=apbrules +case=mixed"
+      "+test=apbrules +case=mixed",
+      "+test=queuefill +case=queue_alternate"
     ]
   },
   "spec": "doc/specification.rst",

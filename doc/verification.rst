@@ -136,14 +136,29 @@ minimum, unless the table says otherwise.
        its completion, each after a 16-tile pass. A read held by the reset
        completes between the sixth and the eleventh ``apb_pclk`` edge after
        ``rst_n`` rises and reads 0; a read answered before the reset returns
-       the count of the pass
+       the count of the pass. Last, on the ``reserved`` case, ``rst_n`` is
+       asserted at 133 points, every 0.25 ns from 2.95 ns before the last
+       metadata write of a 32-tile pass with reserved entries to 30.05 ns
+       after it, with every port ready and a return latency of 20 cycles.
+       After each reset ``STATUS`` must read 0x00000006 (the pass ended with
+       its ``ERROR``) or 0x00000000 (the reset cut it off), and a whole pass
+       must then reach the expected memory state. The run prints how many
+       points gave each value
      - R6
    * - ``+test=apbreset +case=mixed``
      - APB reset in mid-traffic (10 ns and 23 ns), with ``BUSY`` at 1 until the
        pass ends and no ``DONE``; APB reset at 18 offsets from 0.05 ns to
        35 ns after a ``START``, where a START older than four ``apb_pclk``
        periods must run; APB reset at 16 offsets into a counter snapshot, each
-       followed by an access in the first cycle after it
+       followed by an access in the first cycle after it. Last, APB reset at
+       27 points across the crossing of a ``START`` into the core domain,
+       every 0.4 ns from 0.15 ns to 10.55 ns after the setup phase of its
+       write. Either no pass ran (no memory request, the counters still
+       hold the last pass's counts, and ``STATUS`` reads 0 once the core is
+       idle), or the pass ran with the configuration written before the
+       ``START`` and reached the expected memory state and counters, with
+       ``STATUS`` at 0. The configuration is written again after each reset,
+       and the run prints how many points gave each outcome
      - R5
    * - ``+test=resetmin +case=small +verilator+rand+reset+2 +verilator+seed+7``
      - both resets from a random start state and again in mid-traffic, each
@@ -175,6 +190,25 @@ minimum, unless the table says otherwise.
        while busy, a pass of 0 tiles, the same tiles run again with no write,
        and the ``empty`` case
      - APB
+   * - ``+test=queuefill +case=queue_alternate``
+     - the three queue surfaces in turn, each with both raw ports stalled from
+       ``START`` on and each line returned 1 to 10 cycles after its request.
+       Once no request has come for 8,000 cycles, the plane lines of at least
+       the smaller of 256 and the surface's compressed tiles must have been
+       requested, and of at most 260: the queue's 256 slots and the four depth
+       tiles that the pipeline and the output stages take before hold rises.
+       The ports are then made ready and the pass must reach the expected
+       memory state. Each surface holds 272 compressed tiles, more than the
+       queue and the pipeline hold: 544 tiles with the even ones compressed,
+       272 compressed tiles, and 4,352 tiles with one compressed tile in each
+       line. Then the ``neighbours`` surface, with every port ready and
+       returns 1 to 10 cycles after their request. In each of its two chains
+       of 17 lines, line k ends on tile k and line k + 1 has tile k raw
+       beside its evaluated neighbour, so that the range line of line k + 1
+       returns while the last tile of line k is still in the pipeline. A
+       chain has an odd count of lines, so each of the 16 positions meets
+       both line buffers. The pass must reach the expected memory state
+     - queue
 
 Figures
 -------
@@ -213,6 +247,14 @@ keeps to the interface can catch them:
 - one bit of the APB read data register inverted after the access has
   completed: ``apb_prdata`` is defined only while ``apb_pready`` is 1, and the
   mutant changes it only while ``apb_pready`` is 0.
+
+On the reduction unit with its line FIFO, a mutant of one line buffer's
+level-0 entry survived: the condition ``merge && merge_ptr == b`` of its
+record write stuck at 1, so that the entry takes the head of the record
+buffer whenever the buffer being merged into has that entry's tile next, and
+a returned range line cannot be written into it then. The ``neighbours``
+surface of the ``queuefill`` run was added for it, and its chains meet that
+moment at each entry of both line buffers.
 
 Tile testbench
 --------------
