@@ -73,6 +73,8 @@ The following is checked in every run:
   its reset is asserted and before the next clock edge;
 - ``pass_out`` equals ``pass_in`` two ``clk`` cycles earlier, with new random
   data on ``pass_in`` every cycle;
+- no ``STATUS`` read returns ``BUSY`` and ``DONE`` both at 1, since ``BUSY``
+  is 0 once ``DONE`` is set;
 - at the end of a pass ``BUSY`` falls only once every planned transfer was
   made, ``DONE`` and ``ERROR`` are right, the four counters match the plan,
   and the memory image matches ``exp_meta.hex``, ``exp_range.hex`` and
