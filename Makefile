@@ -198,7 +198,7 @@ ci-model:
 	python3 tests/cases/gen_cases.py > build/gen_cases.log
 	git diff --exit-code --stat -- tests/cases
 
-ci-function: reset-x reset-x-bad
+ci-function: rtl-strict rtl-strict-bad reset-x reset-x-bad
 	signoff run signoff/ddc_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function
 	signoff run signoff/zebu_ddc.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function
 
@@ -216,6 +216,28 @@ include flow/zebu_ddc/top.mk
 include checks/scan_shift.mk
 include checks/flat_timing.mk
 include flow/handoff.mk
+
+# The RTL read once by a reader that follows IEEE 1800 strictly (no compatibility
+# option), so that a name used before its declaration fails here; the SRAM and
+# the clock gate cell come in as black boxes from their Liberty views.
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+.PHONY: rtl-strict rtl-strict-bad
+rtl-strict:
+	mkdir -p build/rtl_strict
+	yosys -q -l build/rtl_strict/read.log -p "read_liberty -lib $(ASAP7_LIB)/fakeram_256x128.lib; \
+	  read_liberty -lib $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
+	  read_slang $(DESIGN_RTL) --top zebu_ddc; hierarchy -check -top zebu_ddc"
+	@echo "rtl-strict: every RTL file read"
+
+# the same read must fail on a copy that uses a name before its declaration
+rtl-strict-bad:
+	mkdir -p build/rtl_strict_bad
+	sed '/^endmodule/i\  assign early_use = late_name;\n  logic early_use;\n  logic late_name;' rtl/range_merge.sv \
+	  > build/rtl_strict_bad/range_merge.sv
+	if $(MAKE) --no-print-directory rtl-strict DESIGN_RTL="$(subst rtl/range_merge.sv,build/rtl_strict_bad/range_merge.sv,$(DESIGN_RTL))" \
+	  > build/rtl_strict_bad/make.log 2>&1; then echo "strict read missed a use before declaration"; exit 1; fi
+	grep -q "used before its declaration" build/rtl_strict/read.log
+	@echo "rtl-strict: the damaged copy was caught"
 
 # four-state simulation: no control output unknown after reset, and the same
 # run seen to fail on a copy whose APB ready register has lost its reset
