@@ -250,13 +250,11 @@ keeps to the interface can catch them:
   completed: ``apb_prdata`` is defined only while ``apb_pready`` is 1, and the
   mutant changes it only while ``apb_pready`` is 0.
 
-On the reduction unit with its line FIFO, a mutant of one line buffer's
-level-0 entry survived: the condition ``merge && merge_ptr == b`` of its
-record write stuck at 1, so that the entry takes the head of the record
-buffer whenever the buffer being merged into has that entry's tile next, and
-a returned range line cannot be written into it then. The ``neighbours``
-surface of the ``queuefill`` run was added for it, and its chains meet that
-moment at each entry of both line buffers.
+A record write into the wrong line buffer's level-0 entry (the condition
+``merge && merge_ptr == b`` stuck at 1) shows only when a line's range line
+returns while the line before it still waits for the record of that entry's
+tile. The ``neighbours`` surface of the ``queuefill`` run meets that moment
+at each entry of both line buffers.
 
 Tile testbench
 --------------
