@@ -16,7 +16,9 @@ clock trunk of record R12 against the requirements, and D38 to D43 from the
 review of ``clk`` moved to the north edge (trial R14-C of record R14) and
 from trials R14-C and R14-D. D44 to D49 come from the review of the tile's
 changed port budgets and scan order and of the top's route and hold repair
-(record R16); the tile's change was not kept.
+(record R16); the tile's change was not kept. D50 to D53 are faults of the
+RTL found after release 1.1 (record R17), and D54 to D58 come from the
+review of their repair, whose queue change alters the architecture.
 
 .. list-table::
    :header-rows: 1
@@ -111,11 +113,15 @@ changed port budgets and scan order and of the top's route and hold repair
        for.
      - high
      - The reduction unit reads each metadata line and level-0 range line
-       again into a line buffer before it commits the line. Only the tile
-       index travels with a queue slot. Queue slots are reserved before plane
-       reads are issued.
-     - bench runs ``random``, ``metastall`` and ``farline`` on the mixed case (one-tile lines, raw neighbours) and the final
-       memory compare of every run
+       again into a line buffer before it commits the line. The tile index,
+       and for a line's first evaluated tile the line's mask of evaluated
+       tiles, travel with a queue slot. Queue slots are reserved before plane
+       reads are issued. Until D51 the queue held at most four lines with
+       work, so this case stopped at 32 tiles.
+     - bench run ``queuefill`` (256 tiles queued on this surface, then the
+       memory compare), runs ``random``, ``metastall`` and ``farline`` on the
+       mixed case (one-tile lines, raw neighbours), and the final memory
+       compare of every run
    * - D12
      - A tile was marked raw before its 2x2 range was written, so a reset
        between the two left the 2x2 range stale for good; one 64-bit word
@@ -464,3 +470,101 @@ changed port budgets and scan order and of the top's route and hold repair
      - None: its 270 ps of buffer tree is an estimate far coarser than
        1 ps, and the top's own timing judges the real path.
      - specification, section "Tile port budgets"
+   * - D50
+     - A pass with reserved entries ends, and ``rst_n`` is asserted after
+       the APB side's done synchronizer shows the end but before it takes
+       it. The core reset clears the pass's error flag at its next ``clk``
+       edge and reaches the APB side's handshake only at its next
+       ``apb_pclk`` edge, which sets ``DONE`` from the flag's new value:
+       STATUS reads 0x2, a completion without its ``ERROR``.
+     - high
+     - The end of a pass is taken by one flop that the core reset clears,
+       with the error flag sampled at the same edge, and ``DONE`` and
+       ``ERROR`` are set from them a cycle later.
+     - bench run ``corereset``: ``rst_n`` swept in steps of 0.25 ns across
+       the end of a pass with reserved entries, STATUS 0x6 or 0x0 at every
+       point
+   * - D51
+     - Raw ports stalled from the start on 640 tiles, even tiles compressed
+       and odd ones raw: the walker stopped after 32 tiles (64 with every
+       tile compressed, 4 with one a line), because it began a line with
+       work only while both two-entry line fifos (queue and reduction unit)
+       had room, and the reduction unit's two line buffers were held until
+       their commits. Four lines with work were in flight however few
+       tiles they held, so 192 of the 256 slots stayed unused.
+     - high
+     - The reduction unit learns each line from the queue read of its
+       first evaluated tile, whose slot carries a flag and the line's mask,
+       into a 16-entry line fifo that cannot overflow. The walker waits
+       only for queue slots and the queue's three-line fill tracker.
+     - bench run ``queuefill``: 256 to 260 tiles requested on all three
+       surfaces with the raw ports stalled, then the memory compare
+   * - D52
+     - The same pattern in the other direction: ``apb_presetn`` falls after
+       a ``START`` and clears the configuration at the next ``apb_pclk``
+       edge, which can come before the core's handshake sees the reset, so
+       the core could take the start from the cleared registers. At the
+       rated clocks the core takes the start within three ``clk`` cycles,
+       before that edge.
+     - medium
+     - The configuration is copied when the start toggle is seen, and the
+       pass begins a cycle later from one flop that the APB reset as seen in
+       the core domain clears.
+     - bench run ``apbreset``: ``apb_presetn`` swept across a start, each
+       point either no pass or a pass on the configuration written before
+   * - D53
+     - ``reduce.sv`` used a variable before its declaration. IEEE 1800 wants
+       a declaration first, and a strict reader stops there.
+     - low
+     - The declaration is moved above its first use. No other file has
+       such a reference.
+     - ``make rtl-strict`` in CI, which reads the RTL without a
+       compatibility option, and ``make rtl-strict-bad``, which must fail
+   * - D54
+     - Lines with few evaluated tiles at a return latency of 20 or 56
+       cycles: a line holds its line buffer from its first queue read
+       through its reads and its commit, so two buffers give less than one
+       depth tile every four cycles, against the performance statement.
+     - medium
+     - The statement now holds for lines of compressed tiles and names the
+       walker and the line buffers as the bound on sparser lines, as before
+       D51, where the queue's line window bounded them.
+     - workload run (interval 4 at 20 cycles; 4 at 56 in record R17)
+   * - D55
+     - The plan did not say whether a record can merge into a line buffer
+       whose reads have not returned, nor which requests win at the memory
+       port. If records had to wait for the reads, a line of 16 tiles at 56
+       cycles would hold the pipeline on every line.
+     - medium
+     - The specification states that records merge before or after the
+       reads return, that the range line fills only entries without a
+       record, and that the reduction unit's reads win.
+     - bench runs ``queuefill`` and ``random`` (memory compare)
+   * - D56
+     - The plan did not say where the accepted tiles of a line still
+       waiting in the fifo are counted. Counted per line buffer, a one-tile
+       line whose tile is accepted before it has a buffer would never
+       commit.
+     - medium
+     - The specification states that each port's accepted tiles are
+       counted in order and compared with the committing line's count.
+     - bench run ``queuefill`` on the one-tile lines (memory compare)
+   * - D57
+     - The first repair of D50 and D52 gated several flops (``DONE`` and
+       ``ERROR``, and the configuration copy) with a reset that is asserted
+       asynchronously. A reset that falls in their setup window can leave
+       ``DONE`` without ``ERROR``, or a partly loaded configuration.
+     - medium
+     - One flop decides each case (the end taken, the start taken), as D50
+       and D52 state.
+     - the same sweeps as D50 and D52
+   * - D58
+     - Statements that a test could not check: how many tiles the pipeline
+       takes before hold, what limits the walker, the derivation of the 56
+       cycles, ``BUSY`` beside ``DONE``, a core reset at the end of a pass,
+       ``TILE_COUNT`` above 2^20, what the hold shadow marks, and the
+       pass-through bus when ``clk`` is stopped.
+     - low
+     - Each is stated in the interface or the specification.
+     - bench run ``queuefill`` (at most four tiles beyond 256), the
+       ``BUSY`` and ``DONE`` check in every run

@@ -143,6 +143,12 @@ Ports
      - 32
      - scan chain outputs
 
+``clk`` runs at up to 1.125 GHz and ``apb_pclk`` at up to 200 MHz, with the
+``apb_pclk`` period at least four ``clk`` periods. ``apb_pclk`` may be stopped
+between APB accesses. ``clk`` may be stopped only while ``BUSY`` is 0 and the
+pass-through bus is idle, and no ``START`` or counter read is issued while it
+is stopped.
+
 Memory read port
 ----------------
 
@@ -160,14 +166,20 @@ asserted: no return of a request made before a core reset may reach the block
 after it. The testbench's memory model does the same.
 
 The order of the block's requests is the following, and a testbench may check
-it. The walker requests the metadata lines in order, at most two lines ahead
-of the line whose entries it is classifying, and the plane lines of the
-compressed entries in tile order, the coefficient line before the select line.
-A plane line always follows the metadata line of its tile. The reduction unit
-requests the metadata line and the level-0 range line of each line that holds
-a cleared or compressed tile, in line order. Its requests may come between any
-two of the walker's, but always after the walker's request of that metadata
-line.
+it. The walker requests the metadata lines in order, and requests metadata
+line M only once it has classified every entry of line M-3. It requests the
+plane lines of the compressed entries in tile order, the coefficient line
+before the select line. A plane line always follows the metadata line of its
+tile. The reduction unit requests the metadata line and then the level-0 range
+line of each line that holds a cleared or compressed tile, in line order. Its
+requests may come between any two of the walker's, but always after the
+walker's request of that metadata line.
+
+The block queues up to 256 depth tiles that are cleared or compressed. While
+both raw-write ports are stalled from the start of a pass, the block goes on
+reading metadata and plane lines until 256 such tiles are queued, and up to
+four more that the pipeline takes before it is held, or until the surface has
+none left.
 
 Raw-write ports
 ---------------
@@ -228,9 +240,10 @@ commit rule above. The order between the north and south raw ports is free.
 APB registers
 -------------
 
-Every register is 32 bits at a word address. Unmapped addresses read 0 and
-ignore writes, with ``apb_pslverr`` at 0. ``apb_pready`` is 1 in the first
-access cycle except in the cases under "Wait states".
+Every register is 32 bits at a word address. Unmapped addresses read 0.
+Writes to unmapped addresses and to RO registers are ignored, with
+``apb_pslverr`` at 0. ``apb_pready`` is 1 in the first access cycle except in
+the cases under "Wait states".
 
 .. list-table::
    :header-rows: 1
@@ -301,14 +314,17 @@ access cycle except in the cases under "Wait states".
      - RO
      - reserved entries skipped
 
-The high words of the bases hold address bits 39:32 in bits 7:0. Every
-configuration register resets to 0. ``TILE_COUNT`` is a multiple of 16, at most
-2^20. A pass of 0 tiles starts and completes without any transfer.
+The high words of the bases hold address bits 39:32 in bits 7:0. Bits that
+the table does not list read 0 and are ignored on write. Every configuration
+register resets to 0. ``TILE_COUNT`` is a multiple of 16, at most 2^20, and
+larger values are not allowed. A pass of 0 tiles starts and completes without
+any transfer.
 
 ``BUSY`` is 1 from the write of ``START`` until the end of the pass is seen in
 the APB domain, and also while the core reports a pass in progress. ``DONE``
 is set at the end of a pass and cleared by ``START``. ``ERROR`` is set with
 ``DONE`` when the pass met a reserved entry, and cleared by ``START``.
+``BUSY`` is 0 once ``DONE`` is set.
 
 A write to ``CTRL`` or to a configuration register while ``BUSY`` is 1 is
 ignored and answered with ``apb_pslverr`` at 1. The pass runs on a copy of the
@@ -318,7 +334,8 @@ registers can be rewritten once ``BUSY`` is 0.
 The counters are cleared when a pass starts and count entries as the walker
 classifies them. They belong to the core domain, so an APB reset leaves them
 as they are. A read of a counter returns a snapshot of all four, taken in
-the core domain after the access begins.
+the core domain after the access begins. A counter read that begins after a
+``START`` has completed counts the pass that the ``START`` began.
 
 Wait states
 ~~~~~~~~~~~
@@ -339,7 +356,8 @@ Resets
 
 Both resets are active low, are asserted asynchronously and are released
 through a two-flop synchronizer in each domain. Each reset must stay low for at
-least 10 ns, two periods of ``apb_pclk``, with both clocks running, so that
+least two ``apb_pclk`` periods and at least 10 ns, with both clocks running,
+so that
 each domain's own end and the other domain's end of every handshake are
 cleared before either domain leaves reset.
 
@@ -358,7 +376,9 @@ core, ``apb_pready`` for APB. ``pass_out`` and ``scan_out`` are not reset.
        core's copy of the configuration are cleared. Writes in progress on
        the raw and metadata ports are abandoned. The four counters are
        cleared. The APB registers keep their values; ``BUSY`` falls and
-       ``DONE`` stays 0, so software sees no completion. A ``START`` written,
+       ``DONE`` stays 0, so software sees no completion. A reset that meets
+       the end of a pass while it crosses to the APB domain leaves either
+       ``DONE`` with the pass's ``ERROR``, or neither. A ``START`` written,
        or a counter read begun, during the reset waits (see "Wait states")
        and completes after the reset has ended; a counter read that the
        reset meets while it waits for its snapshot also waits, and then

@@ -171,7 +171,17 @@ compressed tile reserves a queue slot and requests its coefficient and select
 lines. A cleared tile reserves a slot and places a flat fill in the tag queue,
 which fills the slot when it reaches the head of the queue without a memory
 transfer. Fills therefore complete in tile order. The tile index travels with
-the slot in the unused coefficient bits (bits 127:116 of the planes).
+the slot in the coefficient bits that the memory format leaves unused (bits
+127:116 of the planes). The slot of a line's first evaluated tile also
+carries a flag and the line's mask of evaluated tiles there, for the
+reduction unit.
+
+Besides the memory port's 32 tags and its look-ahead of metadata lines, the
+walker waits only for a free queue slot and for room in the queue's line
+tracker, which keeps the current line and two more until their fills are
+written. Fills do not wait for the raw-write ports, so with those ports
+stalled the walker goes on until every slot is reserved, whatever the number
+of lines that the queued tiles span.
 
 All eight SRAMs are read together, once for each depth tile, so three cycles
 in four are free for fills. A fill writes a coefficient line to the four
@@ -185,11 +195,17 @@ select bits and the four planes for the depth tile.
 
 The reduction unit combines the 16 partial ranges of a depth tile in a
 registered chain of four stages, one merge level each (16 to 8, 4, 2 and 1).
-For each line with work it reads the metadata line and the
-level-0 range line again into a line buffer, so that the words it writes carry
-the values of the raw neighbours. It commits a line once the line buffer is
-present and every evaluated tile of the line has been accepted on both raw
-ports.
+It learns each line with work when the queue reads the line's first
+evaluated tile. For each such line it reads the metadata line and then the
+level-0 range line again into one of two line buffers, so that the words it
+writes carry the values of the raw neighbours. Its reads win over the
+walker's at the memory port. Records merge into their line's buffer as they
+arrive, before or after its reads return, and the returned range line fills
+only the entries that no record has written. Each raw port's accepted tiles
+are counted in order, and the line buffer that commits next compares that
+count with its number of evaluated tiles. A line commits once both of its
+reads have returned and every evaluated tile of the line has been accepted on
+both raw ports.
 
 Pipeline
 --------
@@ -237,8 +253,9 @@ Hold and buffer depths
 
 A hold decided at edge t stops pushes into the output stages from edge t+3
 on, so the decision looks three advancing edges ahead. Each row controller
-keeps a shadow of its row's output stages: a delay line d4..d9 of the beats in
-the lanes and the occupancy of the 4-entry stage. The beats that can still be
+keeps a shadow of its row's output stages: a delay line d4..d9 that marks
+each depth tile's load into the tiles, i advancing edges after the load, and
+the occupancy of the 4-entry stage. The beats that can still be
 pushed within three edges are P3 = d4 + d9 + 2(d5 + d8) + 3(d6 + d7), and hold
 is set for the next cycle when either row has occupancy + P3 > 4, or when the
 reduction unit's 16 record slots are all allocated. A pop in the same edge is
@@ -248,18 +265,28 @@ most 3, so hold never rises and the interval stays at four cycles.
 The reduction unit allocates a record slot at each queue read and frees it
 when the record has been merged into a line buffer. At most five depth tiles
 are between the queue read and their record, so a full record buffer cannot
-stop the tiles that free it. Its two line buffers are assigned to lines in
-order; the pipeline is never held for a line buffer, because with one-tile
-lines an earlier line's tile can still be in the lanes.
+stop the tiles that free it. Lines wait for a line buffer in a 16-entry fifo.
+A waiting line's first tile holds an allocated record slot, so the fifo never
+holds more lines than the 16 slots and cannot overflow. The two line buffers
+are assigned to lines in order, and a record waits for its line's buffer.
+Records merge in tile order, so a record that waits follows every tile of the
+two buffered lines. Those lines then need only the raw ports and their reads
+to commit, and a hold that a full record buffer raises cannot stop them. Where
+lines hold few evaluated tiles, the commits and the reads into the two line
+buffers can bound the rate, and the record buffer then holds the pipeline
+until a line buffer is free.
 
 Performance
 -----------
 
 With both raw ports and the metadata port ready, and a memory that takes a
 request every cycle and returns each line 20 cycles after its request, the
-block evaluates one depth tile every four cycles. With 32 requests outstanding
-and two line reads for each compressed tile, the interval holds for return
-latencies up to about 60 cycles. The
+block evaluates one depth tile every four cycles on lines of compressed
+tiles. Such a line takes 35 requests in its 64 cycles (two line reads for each
+tile, its metadata line and the reduction unit's two reads), so the 32
+requests outstanding keep the interval at four cycles for return latencies up
+to 56 cycles. On lines with fewer evaluated tiles the walker, which classifies
+one entry a cycle, and the commits of the two line buffers set the rate. The
 testbench's workload prints:
 
 .. list-table::
@@ -697,3 +724,22 @@ Changes after the freeze:
        within the 400 ps port budget (-227 ps)
    * - two-entry metadata output buffer at the west edge
      - the same run: ``meta_valid`` missed its output budget by 31.8 ps
+   * - the end of a pass taken in the APB domain by one flop that the core
+       reset clears, with ``DONE`` and ``ERROR`` set from it a cycle later
+       (``apb_regs``)
+     - bench run ``corereset``, record R17: a core reset between the done
+       synchronizer's last edge and the edge that took it left ``DONE``
+       without ``ERROR`` (design review D50, D57)
+   * - the start taken in the core domain by one flop that the APB reset
+       clears, a cycle after the configuration copy (``core_ctrl``)
+     - the same pattern found in the other direction of the crossings,
+       record R17 (design review D52, D57)
+   * - the reduction unit learns each line with work from the queue read of
+       its first evaluated tile, whose slot carries the line's mask, through
+       a 16-entry line fifo; the walker no longer waits for the reduction
+       unit (``tile_queue``, ``bcast``, ``reduce``, ``zebu_ddc``)
+     - bench run ``queuefill``, record R17: with the raw ports stalled the
+       queue took 32, 64 or 4 tiles instead of 256 (design review D51)
+   * - a declaration in ``reduce`` moved above its first use
+     - a reader that follows IEEE 1800 strictly stopped on it (design
+       review D53)
