@@ -125,3 +125,70 @@ set stage2_lx [expr {[lindex $tile_x 4] + $tile_width}]
 place_column [strip_rows $stage1_lx [lindex $tile_x 2]] $pass_inputs 0 $site_width $row_height
 place_column [strip_rows $stage2_lx [lindex $tile_x 5]] $pass_outputs 0 $site_width $row_height
 close $::sites
+
+# The reduction's first stage merges the partial ranges of tile pairs (n0 n1,
+# n2 n3 and so on to s6 s7). Its registers stand in the spine between the
+# pair's range pins, since the tile's range outputs and the comparison leave
+# no time for the wire to the chain's root, up to 200 um from the west pairs.
+proc range_pin_center {tile_name} {
+  set xs {}
+  set ys {}
+  foreach iterm [[[ord::get_db_block] findInst $tile_name] getITerms] {
+    if {[string match range_* [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs [microns $x]
+      lappend ys [microns $y]
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "no range pins on $tile_name"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set tile_order {n0 n1 n2 n3 n4 n5 n6 n7 s0 s1 s2 s3 s4 s5 s6 s7}
+set range_flops [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_reduce\.stage1\\?\[([0-9]+)\\?\]} [$inst getName] -> bit] && [[$inst getMaster] isSequential]} {
+    dict lappend range_flops [expr {$bit / 32}] $inst
+  }
+}
+if {[dict size $range_flops] != 8} {
+  error "found the first reduction stage for [dict size $range_flops] tile pairs, not 8"
+}
+
+set range_halfwidth 12.0
+foreach pair [lsort -integer [dict keys $range_flops]] {
+  lassign [range_pin_center u_tile_[lindex $tile_order [expr {2 * $pair}]]] x0 y0
+  lassign [range_pin_center u_tile_[lindex $tile_order [expr {2 * $pair + 1}]]] x1 y1
+  set center [expr {($x0 + $x1) / 2}]
+  set wanted [expr {($y0 + $y1) / 2}]
+  set rows [strip_rows [on_grid [expr {$center - $range_halfwidth}] $core_lx $site_width] \
+    [on_grid [expr {$center + $range_halfwidth}] $core_lx $site_width]]
+  set row_ys [lsort -real [dict keys $rows]]
+  set by_distance [lsort -real -index 0 [lmap y $row_ys {list [expr {abs($y + $row_height / 2 - $wanted)}] $y}]]
+  set by_name [lsort -dictionary -index 0 [lmap inst [dict get $range_flops $pair] {list [$inst getName] $inst}]]
+  foreach inst [lmap entry $by_name {lindex $entry 1}] {
+    set width [microns [[$inst getMaster] getWidth]]
+    set placed 0
+    foreach candidate $by_distance {
+      set y [lindex $candidate 1]
+      set x [free_place [dict get $rows $y] $width 0 $site_width]
+      if {$x eq ""} continue
+      lassign [dict get $rows $y] lx ux orient taken
+      lappend taken [list $x [expr {$x + $width}]]
+      dict set rows $y [list $lx $ux $orient $taken]
+      $inst setOrient $orient
+      $inst setLocation [expr {round($x * [[ord::get_db_block] getDbUnitsPerMicron])}] \
+        [expr {round($y * [[ord::get_db_block] getDbUnitsPerMicron])}]
+      $inst setPlacementStatus FIRM
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      error "no room for [$inst getName] beside tile pair $pair"
+    }
+  }
+  puts [format "range stage 1, pair %d: %d registers around x = %.1f um, y = %.1f um" \
+    $pair [llength [dict get $range_flops $pair]] $center $wanted]
+}

@@ -31,6 +31,12 @@ export POST_PDN_TCL = flow/zebu_ddc/columns.tcl
 # placement
 export LAYER_PARASITICS_FILE = flow/zebu_ddc/parasitics.tcl
 export PLACE_DENSITY = 0.55
+# Global placement goes by wire length and routing demand alone. Its timing
+# passes grow the cells by about 60% with a trial repair, mostly buffers on
+# the pass-through bus that the flow replaces by planned repeaters, and they
+# moved the whole placement between netlists a few cells apart (record R17).
+# The paths they served stand in scripted sites or are repaired after it.
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/zebu_ddc/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/zebu_ddc/place_repair.tcl
 

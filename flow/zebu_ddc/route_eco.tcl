@@ -266,10 +266,23 @@ foreach entry [lsort -integer -decreasing -index 1 $branches] {
 }
 summary "late clock branches"
 
+# The port budgets follow the mean arrival, which the swaps above have moved,
+# so the constraints are read again before the paths are repaired, and again
+# before a last round.
+proc constraints_again {} {
+  read_sdc $::env(TOP_SDC)
+  set_clock_uncertainty -hold [expr {8 + $::env(ECO_HOLD_MARGIN)}] [all_clocks]
+}
+constraints_again
+summary "constraints read again"
+
 repair min R 3
 repair max L 3
 repair min R 2
 repair max L 2
+constraints_again
+repair max L 2
+repair min R 1
 
 # slew at the input pins of long nets
 # The driver of each pin over its slew limit is taken to L where that pin's

@@ -16,6 +16,14 @@ foreach {corner tag} {slow SS typical TT fast FF} {
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
+# the port nets were held only for the global route's repair
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 0
+  }
+}
+
 # routed parasitics and constraints, hold with the ECO's margin
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
