@@ -700,6 +700,16 @@ repeaters and their nets are kept from later repair. The span and the cells
 come from global-route estimates at SS, which read 32 to 42 fF on a 115 um
 hop and left 60 to 70 ps less slack on the bus than sign-off's extraction.
 
+The reduction's first stage merges the ranges of tile pairs (n0 and n1, n2
+and n3, and so on). A tile's range output leaves 414 ps after its clock pin
+at SS and the 16-bit comparison takes about 270 ps, so each pair's 32
+registers are placed in the rows beside the pair's range pins before global
+placement, with the rest of the chain placed by the tool (record R17).
+Global placement goes by wire length and routing demand alone. Its timing
+passes grew the cells by about 60% with a trial repair, mostly buffers on the
+pass-through bus that the planned repeaters replace, and they moved the
+whole placement by 8% between netlists a few cells apart.
+
 RTL freeze
 ----------
 

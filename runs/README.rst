@@ -699,3 +699,93 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 
      - 
      - r16_tile_budgets.rst
+   * - R17-A
+     - top (first repair of the RTL, release 1.1's tile)
+     - whole top flow, sign-off's slack and electrical checks only: setup and hold met, ``mem_rsp_valid`` without a port buffer after the global route's repair
+     - +7.9 (sign-off)
+     -
+     - +1.9 (sign-off)
+     - 9,785
+     - 0
+     -
+     - r17_repair.rst
+   * - R17-B
+     - top (repaired RTL)
+     - whole top flow: the first reduction stage of tiles s0 and s1 placed 170 um away
+     - -112.6 (ECO steps)
+     -
+     - +0.1 (ECO steps)
+     - 9,092
+     - 0
+     -
+     - r17_repair.rst
+   * - R17-C
+     - top
+     - whole top flow with the first reduction stage in sites beside its tile pairs; sign-off's slack and electrical checks
+     - -23.3 (sign-off)
+     - -165
+     - +5.0 (sign-off)
+     - 7,244
+     - 0
+     -
+     - r17_repair.rst
+   * - R17-D
+     - top
+     - detailed route with one clock gate for each pair: still 276 violations, stopped
+     - -141.6 (global route)
+     -
+     -
+     - 11,146
+     - 276
+     -
+     - r17_repair.rst
+   * - R17-E
+     - top
+     - R17-C again (same figures) and a sizing step on the routed top, not kept
+     - -23.3 (ECO steps)
+     - -404
+     - 
+     - 7,244
+     - 0
+     -
+     - r17_repair.rst
+   * - R17-F
+     - top
+     - whole top flow, global placement by wire and routing demand alone: placed wire 1.68 m
+     - -19.3 (ECO steps)
+     - -34
+     - +0.2 (ECO steps)
+     - 8,350
+     - 0
+     -
+     - r17_repair.rst
+   * - R17-G
+     - top
+     - R17-F's settings with one clock gate for each pair, sign-off's slack and electrical checks
+     - -30.9 (sign-off)
+     - -81
+     - -11.3 (sign-off, shift)
+     - 7,082
+     - 0
+     -
+     - r17_repair.rst
+   * - R17-H
+     - top
+     - R17-F with the ECO steps reading their constraints again, sign-off's slack and electrical checks
+     - -10.2 (sign-off)
+     - -22
+     - +2.6 (sign-off)
+     - 8,350
+     - 0
+     -
+     - r17_repair.rst
+   * - R17-I
+     - both, clean clone of 5939939
+     - clean ``make signoff THREADS=8`` (53.9 minutes) of the repaired RTL: tile SIGNOFF OPEN on its goal with its record passing; top SIGNOFF FAIL on setup and on ``record``, which a ``--record`` run renewed, and OPEN with the setup and flat-timing rows pending; own checks pass but flat timing and the two hold buffer counts
+     - tile +18.7, top -10.2
+     - -22
+     - tile +12.2, top +2.6
+     - 8,350
+     - 0
+     - tile 2,171, top 10,873
+     - r17_repair.rst
