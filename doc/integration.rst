@@ -185,6 +185,10 @@ Clocks and resets
      - 10 ns
      - asynchronous to ``clk`` in ``func``
 
+The ``apb_pclk`` period must be at least four ``clk`` periods, and the
+interface document states when either clock may be stopped (section
+"Ports").
+
 In ``shift`` the tester must drive both clocks with one waveform, in phase at
 the pins, because the chains run from core registers into APB registers and
 are timed as one clock. Both clocks have an uncertainty of 27 ps for setup and
@@ -242,8 +246,8 @@ after its ``clk`` pin.
      - rule for the parent
    * - ``rst_n``
      - ``clk``
-     - active low and asserted asynchronously, at least 10 ns low with both
-       clocks running, held at 1 in ``shift``
+     - active low and asserted asynchronously, at least two ``apb_pclk``
+       periods and 10 ns low with both clocks running, held at 1 in ``shift``
    * - ``apb_presetn``
      - ``apb_pclk``
      - the same
