@@ -351,8 +351,13 @@ toggle handshakes, and the configuration is quasi-static: it is copied into the
 core domain when the start toggle has been synchronized, and the APB side does
 not change it while ``BUSY`` is 1. Each domain's reset also reaches the other
 domain through a reset synchronizer ``ddc_reset_sync``, which clears that
-side's end of every handshake. The reset rules and minimum lengths are in the
-interface document, section "Resets".
+side's end of every handshake. The end of a pass and a start are each taken
+by one flop that this copy of the other domain's reset clears, because that
+reset clears the other side's state (the error flag, the configuration) at
+the other clock's next edge. ``DONE`` and ``ERROR`` are set from their flop a
+cycle later, and a pass begins from its flop a cycle after the configuration
+copy. The reset rules and minimum lengths are in the interface document,
+section "Resets".
 
 Flip-flops have synchronous resets, except the reset synchronizers, because
 no ASAP7 scan flip-flop has an asynchronous reset. Clock gates are ``ICGx*``
