@@ -521,7 +521,7 @@ review of their repair, whose queue change alters the architecture.
      - ``make rtl-strict`` in CI, which reads the RTL without a
        compatibility option, and ``make rtl-strict-bad``, which must fail
    * - D54
-     - Lines with few evaluated tiles at a return latency of 20 or 56
+     - Lines with few evaluated tiles at a return latency of 20 or 55
        cycles: a line holds its line buffer from its first queue read
        through its reads and its commit, so two buffers give less than one
        depth tile every four cycles, against the performance statement.
@@ -529,11 +529,12 @@ review of their repair, whose queue change alters the architecture.
      - The statement now holds for lines of compressed tiles and names the
        walker and the line buffers as the bound on sparser lines, as before
        D51, where the queue's line window bounded them.
-     - workload run (interval 4 at 20 cycles; 4 at 56 in record R17)
+     - workload run (interval 4 at 20 cycles); up to 55 cycles by the
+       specification's derivation, section "Performance"
    * - D55
      - The plan did not say whether a record can merge into a line buffer
        whose reads have not returned, nor which requests win at the memory
-       port. If records had to wait for the reads, a line of 16 tiles at 56
+       port. If records had to wait for the reads, a line of 16 tiles at 55
        cycles would hold the pipeline on every line.
      - medium
      - The specification states that records merge before or after the
@@ -560,7 +561,7 @@ review of their repair, whose queue change alters the architecture.
      - the same sweeps as D50 and D52
    * - D58
      - Statements that a test could not check: how many tiles the pipeline
-       takes before hold, what limits the walker, the derivation of the 56
+       takes before hold, what limits the walker, the derivation of the 55
        cycles, ``BUSY`` beside ``DONE``, a core reset at the end of a pass,
        ``TILE_COUNT`` above 2^20, what the hold shadow marks, and the
        pass-through bus when ``clk`` is stopped.

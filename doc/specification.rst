@@ -283,11 +283,14 @@ With both raw ports and the metadata port ready, and a memory that takes a
 request every cycle and returns each line 20 cycles after its request, the
 block evaluates one depth tile every four cycles on lines of compressed
 tiles. Such a line takes 35 requests in its 64 cycles (two line reads for each
-tile, its metadata line and the reduction unit's two reads), so the 32
-requests outstanding keep the interval at four cycles for return latencies up
-to 56 cycles. On lines with fewer evaluated tiles the walker, which classifies
-one entry a cycle, and the commits of the two line buffers set the rate. The
-testbench's workload prints:
+tile, its metadata line and the reduction unit's two reads). A request holds
+one of the 32 tags for its return latency and three cycles more (one from its
+grant to the port, one in the return buffer and one for the registered room
+flag), and 32 tags serve 35 requests in 64 cycles while each is held at most
+58 cycles (32 x 64 / 35 = 58.5), so the interval stays at four cycles for
+return latencies up to 55 cycles. On lines with fewer evaluated tiles the
+walker, which classifies one entry a cycle, and the commits of the two line
+buffers set the rate. The testbench's workload prints:
 
 .. list-table::
    :header-rows: 1
