@@ -56,17 +56,34 @@ module reduce (
   logic [127:0] stage2_next;
   logic [63:0]  stage3_next;
   logic [31:0]  stage4_next;
-  logic         stage1_gclk;
   logic         stage2_gclk;
   logic         stage3_gclk;
   logic         stage4_gclk;
 
+  // Each pair's first stage stands beside its two tiles, with a clock gate of
+  // its own rather than one gate whose branches span the die.
   for (genvar p = 0; p < 8; p++) begin : g_stage1
+    logic        gclk;
+    logic [31:0] merged;
+
     range_merge u_merge (
       .a(tile_range[64*p +: 32]),
       .b(tile_range[64*p + 32 +: 32]),
       .y(stage1_next[32*p +: 32])
     );
+
+    ddc_clock_gate u_cg (
+      .clk(clk),
+      .en(range_valid),
+      .test_en(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      merged <= stage1_next[32*p +: 32];
+    end
+
+    assign stage1[32*p +: 32] = merged;
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_stage2
@@ -105,13 +122,6 @@ module reduce (
     end
   end
 
-  ddc_clock_gate u_cg_stage1 (
-    .clk(clk),
-    .en(range_valid),
-    .test_en(scan_en),
-    .gclk(stage1_gclk)
-  );
-
   ddc_clock_gate u_cg_stage2 (
     .clk(clk),
     .en(stage1_valid),
@@ -132,10 +142,6 @@ module reduce (
     .test_en(scan_en),
     .gclk(stage4_gclk)
   );
-
-  always_ff @(posedge stage1_gclk) begin
-    stage1 <= stage1_next;
-  end
 
   always_ff @(posedge stage2_gclk) begin
     stage2 <= stage2_next;

@@ -149,8 +149,8 @@ proc range_pin_center {tile_name} {
 set tile_order {n0 n1 n2 n3 n4 n5 n6 n7 s0 s1 s2 s3 s4 s5 s6 s7}
 set range_flops [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_reduce\.stage1\\?\[([0-9]+)\\?\]} [$inst getName] -> bit] && [[$inst getMaster] isSequential]} {
-    dict lappend range_flops [expr {$bit / 32}] $inst
+  if {[regexp {^u_reduce\.g_stage1\\?\[([0-9]+)\\?\]\.merged} [$inst getName] -> pair] && [[$inst getMaster] isSequential]} {
+    dict lappend range_flops $pair $inst
   }
 }
 if {[dict size $range_flops] != 8} {
