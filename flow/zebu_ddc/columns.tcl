@@ -192,3 +192,48 @@ foreach pair [lsort -integer [dict keys $range_flops]] {
   puts [format "range stage 1, pair %d: %d registers around x = %.1f um, y = %.1f um" \
     $pair [llength [dict get $range_flops $pair]] $center $wanted]
 }
+
+# The return buffer's write side stands at mem_rsp_valid: the two entries'
+# clock gates, whose enables come from that port within its 400 ps budget and
+# are clocked about 180 ps before their registers, and the registers that take
+# part in the enable (the ready flop, the write pointer and the count). Placed
+# by wire alone, those registers are pulled towards the tag queue, up to 100 um
+# east, and the enable's path then takes more than its budget leaves.
+set valid_y [port_y mem_rsp_valid]
+set return_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_mem\.rsp_ready_q\$} $name] || [regexp {^u_mem\.u_returns\.(wr_ptr|count)} $name]
+      || [regexp {^u_mem\.u_returns\.g_gated\.g_entry\\?\[[0-9]+\\?\]\.u_cg\.u_icg$} $name]} {
+    lappend return_cells $inst
+  }
+}
+if {[llength $return_cells] != 6} {
+  error "found [llength $return_cells] cells of the return buffer's write side, not 6: [lmap inst $return_cells {$inst getName}]"
+}
+set rows [strip_rows $core_lx [expr {$core_lx + 16.0}]]
+set row_ys [lsort -real [dict keys $rows]]
+set by_distance [lsort -real -index 0 [lmap y $row_ys {list [expr {abs($y + $row_height / 2 - $valid_y)}] $y}]]
+foreach inst [lsort -dictionary [lmap inst $return_cells {$inst getName}]] {
+  set inst [[ord::get_db_block] findInst $inst]
+  set width [microns [[$inst getMaster] getWidth]]
+  set placed 0
+  foreach candidate $by_distance {
+    set y [lindex $candidate 1]
+    set x [free_place [dict get $rows $y] $width 0 $site_width]
+    if {$x eq ""} continue
+    lassign [dict get $rows $y] lx ux orient taken
+    lappend taken [list $x [expr {$x + $width}]]
+    dict set rows $y [list $lx $ux $orient $taken]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * [[ord::get_db_block] getDbUnitsPerMicron])}] \
+      [expr {round($y * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    $inst setPlacementStatus FIRM
+    set placed 1
+    puts [format "return buffer: %s at x = %.2f um, y = %.2f um" [$inst getName] $x $y]
+    break
+  }
+  if {!$placed} {
+    error "no room for [$inst getName] beside mem_rsp_valid"
+  }
+}
