@@ -163,3 +163,36 @@ foreach repeater $::pass_repeaters {
 }
 set_dont_touch $::pass_repeaters
 puts "pass-through repeaters: $removed buffers removed, $added placed"
+
+# The input segment: the port's buffer moves to the port, and repeaters of the
+# first segment's cell drive the wire to the first stage. Left to the repair,
+# the segment gets chains of the smallest buffers, whose wires the placement's
+# estimate takes at about half their routed load. This segment's nets stay
+# free, since its hold is repaired at the tree stage (the port's minimum delay
+# is 0 against a register clocked near the mean); only the repeaters are held.
+set ::pass_repeaters {}
+set removed 0
+set added 0
+set core_lx [[$block getCoreArea] xMin]
+foreach entry $stages {
+  lassign $entry inst stage bit
+  if {$stage ne "1"} continue
+  set loads {}
+  foreach iterm [[[$block findBTerm "pass_in\[$bit\]"] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![is_repeater [[lindex $loads 0] getInst]]} {
+    error "pass_in\[$bit\] does not meet one input buffer"
+  }
+  set port_buffer [[lindex $loads 0] getInst]
+  set box [[$block findBTerm "pass_in\[$bit\]"] getBBox]
+  $port_buffer setLocation [expr {$core_lx + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [rebuffer_segment [$port_buffer findITerm Y] [list [$inst findITerm D]] [dict get $repeater_cells 1]] out in
+  incr removed $out
+  incr added $in
+}
+set_dont_touch $::pass_repeaters
+puts "pass-through input repeaters: $removed buffers removed, $added placed"
