@@ -43,8 +43,13 @@ export POST_DETAIL_PLACE_TCL = flow/zebu_ddc/place_repair.tcl
 # clock tree
 # The tree's skew is bounded, since the tree builder would else spend it on
 # data paths, and the port budgets count from the mean arrival. The slew aim
-# of 45 ps at SS keeps the clock pins under the 60 ps limit at TT.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 45
+# of 45 ps at SS keeps the clock pins under the 60 ps limit at TT. The tree
+# is built of the faster flavour's buffers: the top's registers are clocked
+# with the tiles' registers, 202 ps below the tile pins, so the whole delay
+# from clk to the farthest tile pin is in the mean arrival, and the 5% OCV
+# derates on that delay count against every port budget and hold at a port.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_slew 45 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/zebu_ddc/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)
