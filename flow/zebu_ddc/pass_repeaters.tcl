@@ -164,16 +164,19 @@ foreach repeater $::pass_repeaters {
 set_dont_touch $::pass_repeaters
 puts "pass-through repeaters: $removed buffers removed, $added placed"
 
-# The input segment: the port's buffer moves to the port, and repeaters of the
-# first segment's cell drive the wire to the first stage. Left to the repair,
-# the segment gets chains of the smallest buffers, whose wires the placement's
-# estimate takes at about half their routed load. This segment's nets stay
-# free, since its hold is repaired at the tree stage (the port's minimum delay
-# is 0 against a register clocked near the mean); only the repeaters are held.
-set ::pass_repeaters {}
+# The input segment: the port's buffer, a BUFx2 moved to the port, drives the
+# wire to the first stage alone, at most about 126 um. Its delay there covers
+# most of the hold that the port's minimum delay of 0 asks at FF, against a
+# register clocked near the mean, and still leaves setup slack at SS.
+# Left to the repair, the segment gets chains of small buffers, whose wires
+# the placement's estimate takes at about half their routed load. The net is
+# held through the tree stage's setup repair (flow/zebu_ddc/post_cts.tcl) and
+# free for hold repair; the buffer is held.
+set port_buffers {}
 set removed 0
-set added 0
+set input_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set core_lx [[$block getCoreArea] xMin]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach entry $stages {
   lassign $entry inst stage bit
   if {$stage ne "1"} continue
@@ -187,12 +190,24 @@ foreach entry $stages {
     error "pass_in\[$bit\] does not meet one input buffer"
   }
   set port_buffer [[lindex $loads 0] getInst]
+  lassign [buffer_tree [$port_buffer findITerm Y]] buffers far
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}[lmap buffer $buffers {$buffer getName}]
+  }
+  incr removed [llength $buffers]
+  set far {}
+  foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$far ne [list "[$inst getName]/D"]} {
+    error "pass_in\[$bit\]'s buffer drives $far, not the first stage's D"
+  }
+  $port_buffer swapMaster $input_cell
   set box [[$block findBTerm "pass_in\[$bit\]"] getBBox]
-  $port_buffer setLocation [expr {$core_lx + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}] \
-    [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [rebuffer_segment [$port_buffer findITerm Y] [list [$inst findITerm D]] [dict get $repeater_cells 1]] out in
-  incr removed $out
-  incr added $in
+  $port_buffer setLocation [expr {$core_lx + 2 * $site_width}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend port_buffers [$port_buffer getName]
 }
-set_dont_touch $::pass_repeaters
-puts "pass-through input repeaters: $removed buffers removed, $added placed"
+set_dont_touch [get_cells $port_buffers]
+puts "pass-through input buffers: $removed buffers removed, [llength $port_buffers] port buffers sized and moved"
