@@ -789,3 +789,93 @@ router's and the deck's markers outside the rules that stock blocks break.
      - 0
      - tile 2,171, top 10,873
      - r17_repair.rst
+   * - R18-A
+     - top (per-pair stage 1 gates, R17-I's flow otherwise)
+     - whole top flow: the return buffer's clock gates and three pass_in paths short
+     - -29.7 (ECO steps)
+     - -86
+     - +0.0 (ECO steps)
+     - 7,082
+     - 0
+     -
+     - r18_top_closure.rst
+   * - R18-B
+     - top
+     - the return buffer's write side at its port, the input segment of the pass-through planned; mean arrival 553.3 ps
+     - +0.5 (ECO steps)
+     - 0
+     - -1.7 with the 7 ps margin (ECO steps)
+     - 6,715
+     - 0
+     -
+     - r18_top_closure.rst
+   * - R18-C
+     - top
+     - R18-B with hold repaired by delay cells alone at the tree stage: 3,000 hold buffers
+     - +0.2 (ECO steps)
+     - 0
+     - +0.3 with the margin (ECO steps)
+     - 5,491
+     - 0
+     -
+     - r18_top_closure.rst
+   * - R18-D
+     - top
+     - R18-B with the tree of L buffers: mean arrival 439.1 ps, 3,514 hold buffers
+     - +8.7 (ECO steps)
+     - 0
+     - +0.0 with the margin (ECO steps)
+     - 6,469
+     - 0
+     -
+     - r18_top_closure.rst
+   * - R18-E
+     - top
+     - R18-B with both: 2,711 hold buffers, the top's own power 0.89 mW over R17-I's
+     - +5.1 (ECO steps)
+     - 0
+     - +0.2 with the margin (ECO steps)
+     - 7,073
+     - 0
+     -
+     - r18_top_closure.rst
+   * - R18-F
+     - top
+     - R18-E with one BUFx4f on each input segment: the setup repair rebuffered them (5.07 mW)
+     - +11.5 (ECO steps)
+     - 0
+     - +0.0 with the margin (ECO steps)
+     - 6,285
+     - 0
+     -
+     - r18_top_closure.rst
+   * - R18-G
+     - top
+     - R18-F with the input segments held through the setup repair: 5,443 hold buffers
+     - +0.5 (ECO steps)
+     - 0
+     - +0.2 with the margin (ECO steps)
+     - 6,772
+     - 0
+     -
+     - r18_top_closure.rst
+   * - R18-H
+     - top
+     - R18-G with one BUFx2 on each input segment: 1,904 hold buffers, mean arrival 434.5 ps, 1.41 mW under R17-I's
+     - +9.8 (ECO steps)
+     - 0
+     - +0.1 with the margin (ECO steps)
+     - 6,206
+     - 0
+     -
+     - r18_top_closure.rst
+   * - R18-I
+     - both, clean clone of c6e0529
+     - clean ``make signoff THREADS=8`` (54.4 minutes): tile SIGNOFF OPEN on its goal with its record passing; top SIGNOFF FAIL only on pending rows with nothing under them and on ``record``, which a ``--record`` run renewed, then OPEN on ``levels`` alone; own checks pass but the tile's hold buffer count; ``make handoff`` passed
+     - tile +18.7, top +16.5
+     - 0
+     - tile +12.2, top +5.9
+     - 6,206
+     - 0
+     - tile 2,171, top 10,567
+     - r18_top_closure.rst
