@@ -371,52 +371,29 @@ Clock distribution
 
 ``clk`` enters on the west edge at the spine (x = 0, y = 95.3 um) and must
 reach 16 tile clock pins, the middles of the tiles' spine-facing edges at
-x = 43.6 to 558.5 um, and 12,861 registers, 62 clock gates and eight SRAM
-clock pins of the top. Each tile has a tree of its own with an insertion delay
-of 202 ps at SS, which its timing views carry, and the top's registers that
+x = 43.6 to 558.5 um, and the top's registers, clock gates and eight SRAM
+clock pins. Each tile has a tree of its own with an insertion delay of
+202 ps at SS, which its timing views carry, and the top's registers that
 exchange data with the tiles must be clocked with the tiles' registers. The
-least insertion delay that this floorplan allows is therefore the delay from
-the pin to the farthest tile pin, 558 um east and 20 um off the spine, plus
-the tile's 202 ps. A trunk of ``BUFx24_ASAP7_75t_R`` stages on M6 with
-repeaters every 150 um reached equal taps over the tile columns at 340 to 364
-ps at SS at best (six stages of about 40 ps of cell delay and 20 to 30 ps of
-wire each, record R12), which puts the top's registers at about 550 ps at SS,
-against the stock tree's 542 ps. A mean arrival of 450 ps at SS needs the taps
-at about 240 ps, which this pin position does not allow at these stage delays.
-With the pin in the middle of the north edge (x = 298.1 um, over the
-channel between SRAMs c1 and c2) the stock tree reached the tile pins at 267
-to 287 ps and the top's registers at a mean of 497 ps at the tree stage,
-against 596 ps by the same measure for the pin at the spine (trial R14-C).
-The shorter tree and its 1,079 fewer hold buffers then gave the global
-route's design repair room to buffer every long wire, and the run failed
-there. Without that repair the routed top missed setup by 129 ps after its
-ECO steps, on the tiles' ranges into the reduction chain, and its mean
-arrival read 452.2 ps in the ECO step's timing, about 464 ps at sign-off by
-release 1.1's offset (trial R14-D). The pin move alone thus misses 450 ps
-too, and the goal also needs a shorter way from the tile pins to the tiles'
-registers. Both trials are in record R14 and review rows D38 to D43, and the
-pin stays at the spine.
+mean arrival over the top's registers is therefore the tree's delay from the
+pin to the tile pins plus the tile's 202 ps. Port budgets count from that
+mean arrival, and the 5% derates act on all of it, so each input budget and
+each hold at an input port loses about a tenth of it.
 
 The top's tree is built by the tree builder over the whole clock with a skew
-bound of 40 ps and balanced against the tiles' insertion delay from their
-views. Port budgets count from the mean arrival over the top's registers, so
-a port register must lie within the port skew window (5% of the period,
-44.4 ps) of it at every corner. After routing, a timing ECO moves the buffers
-of branches whose registers all arrive after the mean to the faster L cells
-of the same outline (record R09), and paths that stay short of hold get a
-buffer at their first load beside the launching side (record R10), in up to
-three rounds (record R16).
-
-A designed trunk was built and withdrawn (record R12): clock gates copied per
-16 um square, an H-tree of equal branches along the spine to eight taps, the
-tree builder on the taps alone, and the port registers on a ninth tap set
-ahead of the mean by timing. At the tree stage it balanced the taps within
-7 ps and took the tree stage's hold buffers from 4,679 to about 2,100 to
-3,050, but the tree builder does not balance separate tap nets against each
-other, the 1,028 to 1,259 gate copies raised the clock network's power by
-about 3.2 mW, and after global routing the taps drifted to 399 to 414 ps and
-the hold buffers rose to 5,554. The specification therefore keeps the
-balanced tree (section "Hold repair" gives what was tried on hold instead).
+bound of 40 ps, balanced against the tiles' insertion delay from their
+views, of the L buffers ``BUFx4`` to ``BUFx24``, which took the mean
+arrival at SS in the ECO steps from 553.3 ps with the R buffers to 439.1 ps
+(record R18); sign-off reads 0.443 ns at SS (run R18-I). A
+port register must lie within the port skew window (5% of the period,
+44.4 ps) of the mean arrival at every corner. Clock gates whose registers
+spread over the die would put a deep branch under the gate, to which the
+tree builder balances every register: the reduction's first stage has one
+gate for each tile pair, beside the pair's registers. After routing, a
+timing ECO moves the cells of branches whose registers all arrive after the
+mean to the faster flavour of the same outline (record R09), and paths that
+stay short of hold get a buffer at their first load beside the launching
+side (record R10), in up to three rounds (record R16).
 
 Hold repair
 ~~~~~~~~~~~
@@ -424,47 +401,29 @@ Hold repair
 The tile mends hold at the tree stage with the delay cells (``HB*``), which
 the platform bars with the other weak cells, and aims 15 ps past its
 constraints: the fast corner's correlation with sign-off and the 4 to 6 ps
-that hold inside a block loses in the top's flat timing. The top's tree stage
-aims 0 ps and its routed ECO step 7 ps (record R10).
+that hold inside a block loses in the top's flat timing. Its hold buffers
+stand mostly on its scan chains and at its input registers, which are
+clocked behind their clock gate (record R11).
 
-Most hold buffers stand at the inputs of the top's port registers and the
-pass-through's first stage, which may change at the mean arrival (minimum
-input delay 0) while their registers are clocked up to 70 ps later with the
-late derate, and at the tile's input registers, clocked behind their clock
-gate (record R11). A tile repair with a margin of 9 ps (3 ps for the flow's
-estimate against sign-off's extraction at FF and 6 ps for flat timing), one
-``HB3`` or ``HB4`` for each endpoint and scan chains reordered by clock leaf
-took the tile from 1,528 to 546 hold buffers, but the top built on that tile
-missed setup after routing; the same changes at the top took it to 4,319
-with the same result (record R12). At the top, delay cells alone in the tree
-stage's repair halve its count, but the global route's repair, which bars
-them again, then buffers the whole top anew; and feeding stage 1's leaf
-buffers from their parent's input spreads stage 1 over 49 ps without saving
-buffers (record R13). Both levels keep release 1.0's repair.
-
-The tile's two large classes were also removed at their source (record
-R16): scan chains reordered by clock leaf before the tree stage's hold
-repair, a minimum input delay of 40 ps on the data inputs that the top's
-registers drive (the top's hold check times those pins against the tile's
-views, and its repair padded one of them), no hold repair on the tile's
-global routes, and 600 ps for the range outputs, so that their budget
-counts the top's reduction logic. The tile then signed off with 86 hold
-buffers at 8.869 mW (run R16-J), but its views changed the top's synthesis
-and placement, and the top's layout routed 16% longer and stopped in its
-slew ECO step (run R16-K). The tile therefore keeps release 1.1's budgets
-and flow.
+The top's tree stage mends hold with the delay cells alone, one for most
+endpoints where the smallest buffers would stand two or three in a chain,
+and aims 0 ps; its routed ECO step aims 7 ps (record R10). Most of its hold
+cells stand at the return buffer's data inputs, whose port may change at the
+mean arrival (minimum input delay 0) while their registers are clocked with
+the late derate, between the broadcast's capture and copy registers, which
+sit under two different clock gates, and on the scan chains (record R18).
+The pass-through's first stage needs little: its input segment is one
+``BUFx2`` at the port, whose wire to the register gives most of the delay
+that hold asks at FF.
 
 The design repair on the top's global routes mends slew, capacitance and
 fanout only. The layout tool's cures of nets that switching neighbours could
 disturb are turned off before the global route, since sign-off does not judge
 crosstalk and over the tiles they buffer every long wire of the buses
-(record R15). Until then that repair was only ever taken back for lack of
-room in the rows, so the top closed only while its rows were full. The
-global route's repair mends no hold either: its estimate of the clock nets
-puts the mean arrival 100 ps later at SS than placement and extraction do,
-and it padded paths that meet hold once routed. Hold is kept by the tree
-stage's repair and by the ECO steps after routing, which leaves the top with
-the tree stage's 4,179 hold buffers (record R15).
+(record R15). The global route's repair mends no hold either: its estimate
+of the clock nets puts the mean arrival later at SS than placement and
+extraction do, and it padded paths that meet hold once routed. Hold is kept
+by the tree stage's repair and by the ECO steps after routing.
 
 Scan
 ----
@@ -707,12 +666,21 @@ one in a gap between macros at most every 115 um along the bit's row, with
 repeaters and their nets are kept from later repair. The span and the cells
 come from global-route estimates at SS, which read 32 to 42 fF on a 115 um
 hop and left 60 to 70 ps less slack on the bus than sign-off's extraction.
+The input segment, at most about 126 um, is the port's buffer alone, a
+``BUFx2`` moved to the port: its wire's delay covers most of the hold that
+the port's minimum delay asks, and its net is kept from the tree stage's
+setup repair but not from its hold repair (record R18).
 
 The reduction's first stage merges the ranges of tile pairs (n0 and n1, n2
 and n3, and so on). A tile's range output leaves 414 ps after its clock pin
 at SS and the 16-bit comparison takes about 270 ps, so each pair's 32
 registers are placed in the rows beside the pair's range pins before global
-placement, with the rest of the chain placed by the tool (record R17).
+placement, each pair under a clock gate of its own, with the rest of the
+chain placed by the tool (records R17, R18). The return buffer's write side
+(its two entries' clock gates, the ready flop, the write pointer and the
+count) is placed at ``mem_rsp_valid`` before global placement: the gates'
+enables come from that port within its 400 ps budget, and the gates are
+clocked about 180 ps before their registers (record R18).
 Global placement goes by wire length and routing demand alone. Its timing
 passes grew the cells by about 60% with a trial repair, mostly buffers on the
 pass-through bus that the planned repeaters replace, and they moved the
@@ -761,3 +729,8 @@ Changes after the freeze:
    * - a declaration in ``reduce`` moved above its first use
      - a reader that follows IEEE 1800 strictly stopped on it (design
        review D53)
+   * - one clock gate for each tile pair's first reduction stage, in place
+       of one gate for the whole stage (``reduce``)
+     - layout, record R18: the stage stands beside its eight tile pairs, and
+       the single gate's branches across the die raised the mean clock
+       arrival, from which the port budgets count, by about 24 ps
