@@ -54,9 +54,9 @@ netlist and SPEF of each of the 16 tiles, as the project's flat timing check
 does (Verification of ZEBU-DDC, section "Checks of the layout").
 
 Release 1.0 signs off at both levels from one clean build (record R10).
-Release 1.1 is not signed off: its clean build is open on its power and
-clock arrival goals alone (record R14). In both, timing across both levels
-meets setup and hold at SS and FF in both modes.
+The design that this tree builds (run R18-I, record R18) is not signed off:
+the tile is open on its power goal, and the top on its tiles alone. Timing
+across both levels meets setup and hold at SS and FF in both modes.
 
 Pins
 ----
@@ -195,18 +195,18 @@ are timed as one clock. Both clocks have an uncertainty of 27 ps for setup and
 8 ps for hold, and the block's cells have a derate of 0.95 early and 1.05
 late. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF.
 
-The block's registers see ``clk`` on average 538 ps after the pin at SS,
-396 ps at TT and 314 ps at FF, in both modes (sign-off of release 1.1, record
-R14). The port budgets count from that mean arrival, so the parent's tree must
+The block's registers see ``clk`` on average 443 ps after the pin at SS,
+336 ps at TT and 276 ps at FF, in both modes (sign-off of run R18-I,
+record R18). The port budgets count from that mean arrival, so the parent's tree must
 take the block's ``clk`` pin as a sink with this insertion delay, so that the
 parent's registers at the block's ports are clocked with the block's mean
 arrival. The pin stands on the west edge at the spine (y = 95.3 um); the
 parent drives it with a transition no slower than a ``BUFx4_ASAP7_75t_R``
 into the pin, and ``apb_pclk`` beside it.
 
-Flat timing of release 1.1's layouts gives the late arrival at every
-register clock pin of the top and of the 16 tiles, with the 5% late derate
-(run R13-M), the same in ``func`` and ``shift``:
+Flat timing of run R18-I's layouts gives the late arrival at every
+register clock pin of the top and of the 16 tiles, with the 5% late derate,
+the same in ``func`` and ``shift``:
 
 .. list-table::
    :header-rows: 1
@@ -216,24 +216,24 @@ register clock pin of the top and of the 16 tiles, with the 5% late derate
      - SS: min / mean / max (ps)
      - TT
      - FF
-   * - top, ``clk`` (12,925)
-     - 536.4 / 564.0 / 595.0
-     - 393.4 / 412.8 / 435.9
-     - 306.2 / 325.8 / 344.7
+   * - top, ``clk`` (13,418)
+     - 423.4 / 466.4 / 492.9
+     - 322.5 / 351.3 / 378.7
+     - 266.2 / 287.0 / 315.6
    * - tiles, ``clk`` (16 x 2,864), range of the tiles' means
-     - 547.9 to 572.7
-     - 400.3 to 419.5
-     - 316.4 to 332.3
-   * - all, ``clk`` (58,749)
-     - 535.8 / 564.4 / 595.0
-     - 392.3 / 412.4 / 435.9
-     - 306.2 / 325.2 / 344.7
-   * - top, ``apb_pclk`` (288)
-     - 116.5 / 118.2 / 119.2
-     - 82.7 / 84.3 / 85.5
-     - 64.2 / 65.8 / 67.1
+     - 453.9 to 499.9
+     - 333.1 to 370.6
+     - 264.7 to 302.6
+   * - all, ``clk`` (59,242)
+     - 423.4 / 477.9 / 509.6
+     - 322.5 / 355.9 / 378.7
+     - 258.6 / 287.2 / 315.6
+   * - top, ``apb_pclk`` (290)
+     - 94.1 / 95.1 / 96.2
+     - 66.6 / 67.8 / 69.0
+     - 52.2 / 53.5 / 54.8
 
-The skew over all ``clk`` registers is 59.2 ps at SS and 38.5 ps at FF, and
+The skew over all ``clk`` registers is 86.2 ps at SS and 57.0 ps at FF, and
 within one tile 21.9 ps and 11.7 ps. Each tile's own tree adds 202 ps at SS
 after its ``clk`` pin.
 
@@ -637,3 +637,7 @@ Run records
      - the pass-through's repeaters, and the top's power
    * - R14
      - release 1.1
+   * - R17
+     - repair of three faults of the RTL after release 1.1
+   * - R18
+     - the repaired top closed with a faster clock tree (run R18-I)
