@@ -478,16 +478,16 @@ the 3%.
      - measured
    * - tile, from its M5 pins
      - 0.5%
-     - 0.22% (1.6 mV, records R10 and R14)
+     - 0.22% (1.6 mV, run R18-I; records R10 and R14 alike)
    * - top, from its M7 pins to the tiles and its own cells
      - 2.5%
-     - 2.07% (14.5 mV, record R14; 1.95% in record R10)
+     - 2.07% (14.5 mV, run R18-I; 1.95% in record R10)
    * - parent, to the block's M7 pins
      - 0%
      -
 
-Release 1.1's sign-off gave 236.7 mW for the block at TT on the testbench's
-workload (record R14). Of this, 184.4 mW is counted in the macros, the 16
+Run R18-I's sign-off gave 235.2 mW for the block at TT on the testbench's
+workload (record R18). Of this, 184.3 mW is counted in the macros, the 16
 tiles and the eight SRAMs, and the rest in the top's own cells:
 
 .. list-table::
@@ -501,20 +501,20 @@ tiles and the eight SRAMs, and the rest in the top's own cells:
      - 146.8
      - 9.17 mW each, from the tile's own sign-off run
    * - eight SRAMs
-     - 37.6
+     - 37.5
      - 25.6 mW from the model's typical view (3.2 mW each) and 1.5 mW
        added to each SRAM (estimate)
    * - top, combinational cells
-     - 36.9
-     - 29.9 mW of it in the pass-through's buffers and repeaters
+     - 35.8
+     - 22.1 mW of it in the pass-through's planned repeaters
    * - top, sequential cells
-     - 10.9
-     - 5.8 mW of it in the pass-through's 2,400 registers
+     - 10.8
+     - 5.5 mW of it in the pass-through's 2,400 registers
    * - top, clock network
-     - 4.5
+     - 4.3
      -
    * - total
-     - 236.7
+     - 235.2
      -
 
 Release 1.0 drew 242.9 mW on the same workload, with 43.0 mW in the top's
@@ -526,7 +526,7 @@ The power figure and the IR analysis use the same figures. Sign-off adds the
 1.5 mW per SRAM that the requirements assume for IR drop to the power of the
 model's typical view rather than putting it in its place, so each SRAM counts
 with about 4.7 mW in both, and the IR analysis reports the same total of
-0.237 W on each rail. Each tile counts with the 9.17 mW of its own run in
+0.235 W on each rail. Each tile counts with the 9.17 mW of its own run in
 both.
 
 Scan
